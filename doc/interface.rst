@@ -366,7 +366,12 @@ has not yet left slice 0's pipeline when it arrives. The reset travels down
 the column and back up with the operand skew, so every wavefront is either
 computed whole or dropped whole. While the top slice is in reset,
 ``casc_out_valid`` and ``res_valid`` are low. The APB registers keep their
-values, and the handshake restores the core's copy from them.
+values, and the handshake restores the core's copy from them. The handshake
+stands still while the core is in reset, so the copy that the core takes
+at edge 2 below is the value held when the reset began. A ``CTRL`` write
+made during the core reset reaches the copy within five ``apb_pclk`` and
+five ``clk`` periods after edge 2, and applies to whole wavefronts from
+then on, as any other write does.
 
 A slice in reset clears all its valid bits and takes neither operands nor
 its cascade input. Slice 0 leaves reset at the same edge for both, so for
