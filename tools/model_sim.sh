@@ -1,0 +1,2 @@
+#!/bin/sh
+exec poppy sim --threads 1 --build-threads 2 "$@"
