@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix now in the plan, and the test or run
+that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sticky error flags kept in the APB domain miss one-cycle core
+       events. A repeated accumulator tag gives a 1.1 ns pulse that a
+       10 ns synchronizer samples about one time in nine, and two events
+       in one APB period merge.
+     - high
+     - Flags are sticky levels in the core domain, read through
+       synchronizers and cleared by a write-one-to-clear request through
+       the control handshake.
+     - bench runs ``apb`` and ``acc_hazard``: each flag raised once, read
+       set, cleared, read clear
+   * - R2
+     - Reset, enable and format travelled south one cycle a tile against
+       the northward wavefront. A reset held for 8 cycles turns 60
+       wavefronts into partial sums delivered as valid results, and a
+       disable does the same.
+     - high
+     - They go south to tile 0 and return north through three registers
+       a tile, so each tile applies them exactly three cycles after the
+       tile below, and the accumulator with the top tile's delay.
+     - bench runs ``core_reset`` and ``disable``: every result is a whole
+       wavefront or absent
+   * - R3
+     - A toggle-and-hold crossing loses APB writes made while the core is
+       in reset, so format and enable written during bring-up read back
+       set while the core keeps its reset values. An APB reset alone is
+       the mirror case.
+     - high
+     - The core's copy is refreshed by a handshake that runs without
+       pause, so after a reset of either domain it returns to the register
+       values within five ``apb_pclk`` and five ``clk`` periods.
+     - bench runs ``core_reset`` (writes during the core reset) and
+       ``apb_reset``
+   * - R4
+     - The preload port had no start marker. After an aborted load of 100
+       beats every later load is shifted by 100 beats, so slice k's
+       weights land in slice k+5 with no flag, until a core reset.
+     - medium
+     - ``pl_first`` restarts the count, and a load restarted or changed to
+       the other bank before it completes sets a sticky flag.
+     - bench run ``preload``: an aborted load followed by a full one
+   * - R5
+     - With tile 15 loaded first, the writes go south while the wavefront
+       goes north, and each weight set must serve about 380 cycles, not
+       80 x D = 320.
+     - medium
+     - Beats go to tile 0 first and tile 15 last. The Interface chapter
+       states the start window around the bank switch and that the reload
+       is gapless.
+     - bench run ``workload``: a reload every 80 x D cycles at 160 MAC
+       per cycle
+   * - R6
+     - A zero element could set the alignment exponent. In E5M2, lane 0 of
+       0x00 times 0x7B has an exponent sum of 31, so nine products of
+       2^-32 fall far below it and are truncated, and the result is 0
+       instead of 9 x 2^-32.
+     - medium
+     - Zero products are left out of the maximum exponent, in the
+       specification, the model and the RTL.
+     - the directed case in ``tests/cases/`` and bench runs ``special``
+       and ``formats``
+   * - R7
+     - A valid slice added cascade data that was not valid. With the
+       cascade stages gated by valid and no datapath reset, an idle block
+       below keeps its last sum on ``casc_out_data``, and every result
+       above includes it. The held value is unknown after reset.
+     - high
+     - A cascade input that is not valid is taken as +0. Cascade valid
+       bits are reset and never gated.
+     - bench runs ``cascade`` and ``sparse``, and the four-state reset
+       simulation
+   * - R8
+     - One clock gate per bank vector fails with writes of one element
+       pair, because each of the five writes clocks all 80 bits, so four
+       pairs are lost or 640 hold multiplexers a tile are needed.
+     - medium
+     - One gate per element pair (40 a tile at D of 4), each opening once
+       per reload.
+     - bench run ``preload``, which reads back every element of every
+       vector through the datapath
+   * - R9
+     - Stacked blocks could not run separate dot products, because the
+       abutted cascade cannot be cut, so block B always adds block A's
+       sum.
+     - medium
+     - ``CTRL.CASC_EN`` enables the cascade input, and when it is clear
+       the block entry forces ``casc_in_valid`` low.
+     - bench run ``cascade`` with the enable clear and set
+   * - R10
+     - Tiles at 62% with a 5 um strip and 10 um channels give a block of
+       48% against 58%.
+     - high
+     - Tiles are abutted with no channel and an even number of rows tall,
+       the low channel is a few rows, the strip about 2.5 um, and the
+       tile's utilization follows from the outline.
+     - the floorplan check in CI and the utilization figures of the
+       placement runs
+   * - R11
+     - A full FP32 align in C1 does not fit behind the block's 390 ps
+       cascade entry: 505 ps of arrival leaves 487 ps of logic at SS,
+       against 650 ps in RVT for compare, fanout, five shift levels and
+       the swap.
+     - medium
+     - C1 computes only the exponent difference and swap, C2 aligns and
+       adds with leading-zero anticipation, C3 normalizes and rounds.
+     - placed timing of the tile with the entry budget on ``casc_in_*``
+   * - R12
+     - D was to be fixed against the synthesized count, but the 313,000
+       target is placed cells. Port buffers, hold buffers, the tree and
+       the register-keep policy add 5 to 10%.
+     - medium
+     - D is set from the first synthesis together with one placed tile,
+       with the register-keep policy on.
+     - the cell-count record of the first synthesis and placement in
+       ``runs/``
+   * - R13
+     - The 595 ps insertion limit was not split. In RVT a mid-height
+       trunk of about 280 to 310 ps, a five-stage tile tree of about
+       220 ps and the port driver leave about 10 ps with OCV.
+     - medium
+     - Trunk 330 ps and tile tree 250 ps at SS with OCV, each checked at
+       its level, with LVT clock cells and abutted tiles for a shorter
+       trunk.
+     - the insertion-delay script at each level and flat, which needs the
+       clock trees (not yet built)
