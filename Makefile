@@ -1,0 +1,70 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+LEVELS := merino_slice merino_mac
+SIGNOFF_CORES := 4
+
+# sources of each level, in the order of its design JSON
+RTL_merino_mac := $(shell scripts/design_files.py design.json)
+RTL_merino_slice := $(shell scripts/design_files.py designs/merino_slice.json)
+ifeq ($(and $(RTL_merino_mac),$(RTL_merino_slice)),)
+$(error the design JSON files give no RTL)
+endif
+
+# constraints that synthesis reads
+SDC_merino_mac := $(addprefix constraints/,merino_mac.func.sdc merino_mac.ports.sdc merino_margins.sdc merino_drivers.sdc)
+SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.ports.sdc merino_margins.sdc merino_drivers.sdc)
+
+# the layout's targets; it may set EARLY_<level> to a placed DEF and add prerequisites to check
+-include flow/layout.mk
+
+EARLY_merino_slice ?= build/merino_slice/synth.v
+EARLY_merino_mac ?= build/merino_mac/synth.v
+
+.PHONY: synth synth-slice synth-mac equiv-slice early $(addprefix early-,$(LEVELS)) check check-design FORCE
+
+# synthesis
+synth: synth-slice synth-mac
+
+synth-slice: build/merino_slice/synth.v
+
+synth-mac: build/merino_mac/synth.v
+
+build/stamps/synth-%: FORCE
+	@scripts/stamp.sh $@ $(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(SS_LIBERTY) $(CELL_LEF)
+
+build/%/synth.v: build/stamps/synth-%
+	mkdir -p build/$*
+	$(call synthesize,$*,$(RTL_$*)) 2>&1 | tee build/$*/synth.log
+
+# equivalence of the tile's netlist with its RTL
+equiv-slice: build/merino_slice/equiv/proved
+
+build/stamps/equiv-%: build/%/synth.v FORCE
+	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.equiv.yaml tools/tools.mk build/$*/synth.v
+
+build/%/equiv/proved: build/stamps/equiv-%
+	$(call prove,$*,$(RTL_$*))
+	cp build/stamps/equiv-$* $@
+
+# constraints against each level's netlist or placed DEF
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
+	mkdir -p build/$*
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
+
+# what CI runs; the tile's bench is the block's, so it runs once, at the block
+check: check-design early equiv-slice
+
+check-design:
+	signoff run signoff/merino_mac.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES)
+
+FORCE:

@@ -1,0 +1,22 @@
+source /opt/signoff/sdc.tcl
+
+# routing column or neighbouring tile load
+set_load 5 [all_outputs]
+
+# core clock
+set core [at_mean_arrival clk]
+
+# operands and scan, west edge
+set west_inputs [get_ports {op_* scan_in*}]
+set_input_delay {*}$core -max 500 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+set_output_delay {*}$core -max 550 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# cascade and control chains, south and north edges
+set edge_inputs [get_ports {casc_in_* down_in_* up_in_*}]
+set edge_outputs [get_ports {casc_out_* down_out_* up_out_*}]
+set_input_delay {*}$core -max 470 $edge_inputs
+set_input_delay {*}$core -min 0 $edge_inputs
+set_output_delay {*}$core -max 710 $edge_outputs
+set_output_delay {*}$core -min 0 $edge_outputs

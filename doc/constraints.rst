@@ -1,0 +1,134 @@
+Constraints
+===========
+
+Both levels are constrained in two modes. In function mode ``clk`` runs at
+1.111 ns and ``apb_pclk`` at 10 ns, asynchronous to it, with ``scan_en``
+held low. In shift mode both clocks run at 10 ns with ``scan_en`` held
+high. Every mode has 33 ps of setup and 8 ps of hold uncertainty and a 5%
+early and late derate on cells and nets. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, which stand for the
+abutting routing column or the neighbouring tile. Times are in ps and
+capacitances in fF, the units of the ASAP7 Liberty files.
+
+Each level has one file for each mode, which creates the clocks and sets
+the case analysis, and one file of port budgets and exceptions that both
+modes share. The port budgets are the same in both modes.
+
+Block budgets
+-------------
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``op_*``
+     - ``clk``
+     - 450
+     -
+   * - ``pl_*``
+     - ``clk``
+     - 500
+     - 500
+   * - ``res_*``
+     - ``clk``
+     -
+     - 500
+   * - ``casc_in_*``, ``casc_out_*``
+     - ``clk``
+     - 390
+     - 390
+   * - ``scan_in[64:0]``, ``scan_out[64:0]``
+     - ``clk``
+     - 450
+     - 500
+   * - ``apb_*``, ``scan_in[65]``, ``scan_out[65]``
+     - ``apb_pclk``
+     - 5000
+     - 5000
+
+The scan ports carry the west edge's budgets, except chain 65, which
+runs on ``apb_pclk``. All minimum delays are 0.
+
+Exceptions
+----------
+
+``rst_n`` and ``apb_presetn`` are asynchronous at the pin and enter only
+their synchronizers. Each is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period (1111 ps) and has no hold
+check. The same bound, with no hold check, is set between ``clk`` and
+``apb_pclk`` in both directions. It covers the handshake's request and
+acknowledge, the flag and status bits into their synchronizers, and the
+handshake's holding register, which the core samples only after the
+synchronized request has toggled. Clock groups and full false paths are
+not used, because they would remove the bound.
+
+Tile budgets
+------------
+
+The tile's budgets follow from the block's. A tile's west pins reach the
+block's pins through one buffer of the west strip and a few micrometres of
+wire. Tile 0's cascade input comes from the block's pin through the port
+buffer and the cascade enable gate of the low channel. Both are estimated
+at 25 ps a cell at SS with the derate. The tile's registers may see their
+mean clock up to 20 ps away from the block's mean, so that spread is added
+too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins
+     - direction
+     - block budget
+     - added
+     - tile budget
+   * - ``op_*``, ``scan_in``
+     - input
+     - 450
+     - buffer 25, wire 5, clock spread 20
+     - 500
+   * - ``scan_out``
+     - output
+     - 500
+     - buffer 25, wire 5, clock spread 20
+     - 550
+   * - ``casc_in_*``
+     - input
+     - 390
+     - buffer 25, gate 25, wire 10, clock spread 20
+     - 470
+   * - ``down_in_*``, ``up_in_*``
+     - input
+     -
+     - as ``casc_in_*``
+     - 470
+   * - ``casc_out_*``, ``down_out_*``, ``up_out_*``
+     - output
+     -
+     - abutment rule
+     - 710
+
+A path between two abutted tiles leaves one tile's register through its
+output budget and enters the other's through its input budget. The time
+that the two tiles keep for themselves, (P - U - out) + (P - U - in), must
+fit in one period P less the uncertainty U with a margin M, so ::
+
+    in + out >= P - U + M = 1111 - 33 + 100 = 1178 ps
+
+M is 100 ps. It covers the difference in mean clock arrival between two
+neighbouring tiles, the difference between the modelled input driver and
+the neighbour's own output buffer, and a reserve. With 470 ps on the
+inputs the outputs need 708 ps, rounded to 710 ps, which leaves 368 ps
+inside the tile for a register, its output buffer and the pin. The
+cascade output comes straight from a register, so this holds. The control
+chains use the same rule towards the control region and the low channel,
+where the block level times the rest of the path through the tile's
+timing views.
+
+The tile's timing views are written from a variant of its function mode
+constraints that has no input drivers, because the view would otherwise
+count the clock driver's delay into every arc.

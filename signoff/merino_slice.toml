@@ -1,0 +1,21 @@
+include = ["signoff/merino_slice.limits.toml", "signoff/merino_slice.budgets.toml"]
+design = "designs/merino_slice.json"
+
+[files]
+synth = "build/merino_slice/synth.v"
+def = "build/merino_slice/final.def"
+gds = "build/merino_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merino_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merino_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
