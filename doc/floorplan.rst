@@ -1,0 +1,323 @@
+Floorplan
+=========
+
+Merino-MAC is one tile wide. From south to north the block holds a low
+channel, the sixteen slice tiles abutted with no channel between them, and
+the control region. A strip of standard-cell rows runs the full height of
+the west edge beside them. Every port except the cascade sits on the west
+edge, and the cascade enters on the south edge and leaves on the north edge
+at the x of the tiles' own cascade pins.
+
+The floorplan follows the data. Inside a tile the operands enter on the west
+edge and flow east through decode, multiply, alignment, reduction and
+conversion. The cascade adder sits in a vertical band at the cascade pins
+near the east edge, and the two control chains have a band of their own
+further west, near the weight banks that the preload writes reach. Each
+chain and each cascade bit runs straight through the tile, so that the pins
+of neighbouring tiles meet by abutment.
+
+All sizes below are in micrometres. Rows are 0.27 um high and sites
+0.054 um wide.
+
+Grid steps
+----------
+
+Tile heights, the tiles' y positions and the channel come in steps of
+2.16 um (eight rows), and the tile width and the strip come in steps of
+0.432 um. These are the least common multiples of the row height and the
+M2 to M5 track pitches in y, and of the site width and the M1, M3 and M5
+pitches in x. A tile placed at such a position has every track, rail and
+pin on the block's own tracks, so that the block's pins beside a tile lie
+on the same M4 track as the tile pins that they feed.
+
+Tile outline
+------------
+
+The outline is worked out from the synthesized netlist when the floorplan
+stage runs. The netlist's cell area is grown by the scan swap, which is
+computed flip-flop by flip-flop, by what placement adds, and by what the
+clock tree and hold repair are expected to add. The core is that area at
+63% utilization, at an aspect of 1.4, with the height rounded to a step of
+2.16 um and the width to a step of 0.432 um. Of the two nearest heights the
+one whose width gives the aspect closer to 1.4 is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - value for the present netlist
+   * - netlist cell area
+     - synthesis, 9,842 cells with 1,467 flip-flops
+     - 1371.9 um2
+   * - scan swap
+     - each flip-flop's scan twin less its own area
+     - +106.9 um2
+   * - placement
+     - buffering and sizing in placement, measured +1.6%
+     - +2%
+   * - clock tree and hold repair
+     - expected
+     - +4%
+   * - expected final cell area
+     -
+     - 1568.7 um2
+   * - core at 63%
+     -
+     - 2490 um2
+   * - outline
+     - 1,064 sites by 160 rows
+     - 57.456 x 43.200, aspect 1.33
+
+The row count is even, so the tile starts and ends on a VSS rail and the
+rails of neighbouring tiles meet like to like. The core fills the die, with
+no margin, so that tiles abut.
+
+Taps are placed by the platform's tap cell step, with TAPCELL_ASAP7_75t_L
+as tap and end cap and a distance of 25 um.
+
+Tile pins
+---------
+
+The west edge holds the operand and scan pins on M4 in the order of the
+Interface chapter, West edge pin order, spread evenly over the tile's
+height. The edge is divided into one slot for each of these 103 pins and
+two more, ``clk`` takes the slot at mid-height and ``scan_en`` the slot
+below it.
+
+The south and north edges hold the pins that pass through the tile, on M5.
+Each ``casc_in_*`` pin on the south edge has its ``casc_out_*`` partner at
+the same x on the north edge, and likewise ``down_out_*`` (south) with
+``down_in_*`` (north) and ``up_in_*`` (south) with ``up_out_*`` (north).
+Pins are two M5 tracks apart and keep 0.072 um from the supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - pins
+     - starts at
+   * - chain band
+     - 32 down chain and 4 up chain pairs
+     - 30% of the width from the west edge
+   * - cascade band
+     - 36 cascade pairs
+     - 80% of the width from the west edge
+
+Tile power grid
+---------------
+
+The rails run on M1 and M2 along every row boundary. Vertical straps on M5,
+0.12 um wide, in VSS and VDD pairs 0.072 um apart, repeat every 4.32 um from
+an offset of 2.16 um, and join the rails through via stacks. The M5 straps
+are the tile's supply pins. The tile routes on M2 to M5 and has nothing
+above M5, so the block joins the straps from M8 through via stacks.
+
+Scan flip-flops
+---------------
+
+After the power grid every plain flip-flop is swapped for its scan twin of
+the same drive and threshold voltage (DFFHQNxN to SDFHxN). The instance
+keeps its name and its clock, data and output nets, and its scan enable is
+joined to ``scan_en``. The scan input stays open until the chains are
+stitched by location after the first global placement. SDFHx1 has only an
+inverted output, so every chain inverts at each stage.
+
+Block outline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - rows
+   * - west strip
+     - 0 to 2.592
+     - 0 to 708.480
+     - 2,624 short rows
+   * - low channel
+     - 0 to 60.048
+     - 0 to 2.160
+     - 8, the top one only in the strip
+   * - tile k (0 to 15)
+     - 2.592 to 60.048
+     - 2.160 + 43.2 k
+     - none, the tile's own
+   * - control region
+     - 0 to 60.048
+     - 693.360 to 708.480
+     - 56, the lowest one only in the strip
+
+The block is 60.048 x 708.480 with 2,624 rows. The strip is 2.592 wide, six
+steps of 0.432 um. It holds the port buffers and will carry the clock
+trunk. The low channel holds the cascade entry gate and the turn of the
+control chains. Rows are cut around the tiles with no margin across and one
+row above and below, since the tiles' rails and straps reach 0.023 um past
+their outline and a full-width rail there would lie on a tile's
+obstruction.
+
+The control region is as tall as the larger of two needs, rounded up to a
+step of 2.16 um. Its cells, grown by 8% for the scan swap and placement,
+need 8.1 um at the tile's density of 63%. Its 142 pins, two M4 tracks each,
+need 13.6 um, so the region is 15.12 um tall.
+
+The sixteen tiles are found by the pattern of their instance names and
+placed at ``y = 2.16 + 43.2 k`` for tile k, all in R0, so that the cascade
+and chain pins of each tile meet those of the next.
+
+Taps in the block are placed by script, one at the west end of every strip
+row and, in the longer rows of the channel and the control region, at both
+ends and every 25 um between. The stock tap step leaves rows as short as
+the strip's without taps.
+
+Block pins
+----------
+
+Each operand and scan port of slice k sits on the west edge at the height
+of the tile pin that it feeds, on M4. The pins beside each tile are
+therefore in the frozen order, and a port reaches its tile through one
+buffer in the strip. ``clk`` sits on the first free track at or below the
+block's mid-height, with ``scan_en`` and ``rst_n`` on free tracks below it. The
+preload, result, APB and control-region scan pins are spread evenly beside
+the control region in the order of the Interface chapter. The
+``casc_in_*`` pins sit on the south edge at the x of tile 0's inputs and
+the ``casc_out_*`` pins on the north edge at the x of tile 15's outputs,
+on M5, so that each bit has the same x and layer on both edges.
+
+Block power grid
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - rails of the strip, channel and control region
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 4.32
+     - strip, channel and control region, in line with the tiles' straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 10.8
+     - whole block
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 21.6
+     - whole block, the block's supply pins
+
+The block's M5 straps continue the tiles' straps into the channel and the
+control region, with one pair in the strip, so that the cascade pins at the
+block's edges keep clear of them as they do in the tile. Via stacks join
+M5 to M8 over the tiles and elsewhere, and M8 to M9. The stacks from M5 to
+M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of
+0.114 um, since the grid generator's default via arrays break the cut
+spacing rules there.
+
+Tile views in the block
+-----------------------
+
+The tile enters the block as a macro. Its abstract closes every layer that
+the tile uses over the whole tile, so that the block routes across a tile
+on M6 and M7 only. Its timing models at the slow, typical and fast corners
+are written from the placed tile, one corner a session, with the
+constraints that leave out the input drivers, since a model would
+otherwise count the clock port's driver into every arc.
+
+Placement
+---------
+
+Both levels are placed by timing at the slow corner, with the wire values
+of the platform and the clock wires estimated on M5. At the block a buffer
+is put on every port before the electrical repair. The repair also buffers
+``scan_en``, which the functional constraints hold at 0. The stage ends
+with an error on any of these:
+
+* a warning while the constraints are read, such as a name that matches
+  nothing,
+* an endpoint without a setup check, or a register without a clock, apart
+  from the open scan inputs and the scan outputs that wait for the chains,
+* an illegal placement,
+* a supply pin without a net, or a supply grid in more than one piece.
+
+Utilization
+-----------
+
+Utilization counts the cells and taps over the core, without fill and
+decap. The block's figure counts its own cells and sixteen times the
+tile's over the block's core, so that it compares the cells with the die
+that they take. Both are measured at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - rows
+     - utilization at placement
+     - worst slack at SS
+     - total negative slack
+   * - tile
+     - 57.456 x 43.200
+     - 160
+     - 61.1%
+     - +14.6 ps
+     - 0
+   * - block
+     - 60.048 x 708.480
+     - 2,624
+     - 58.4%
+     - +52.0 ps
+     - 0
+
+Slacks are with ideal clocks, before the clock tree. The tile reaches
+about 63% once the tree and hold repair are added. The block reaches 58%
+at placement, and will rise by about two points with the tiles' tree and
+hold repair.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds the placed tile and block to the floorplan
+and scan targets. It fails on a missing database, settings file or tile
+figure, and on any of these misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - checked
+   * - both
+     - the core fills the die, every flip-flop is a scan flip-flop,
+       routing and supply layers (tile up to M5, block signals up to M7 and
+       supply up to M9), no pin on the east edge
+   * - tile
+     - aspect within 10% of 1.4, an even number of rows filling the
+       height, utilization from 59% to 65%, west pins on M4 in the frozen
+       order with no gap over two even pitches, ``clk`` at mid-height with
+       ``scan_en`` below it, each pass-through pin at the x and layer of
+       its partner on M5, the cascade band east of the chain band
+   * - block
+     - sixteen tiles in R0 at one x, from south to north with channels of
+       0 to 10 um, tile 0 on an even row, tiles fixed, no row under a
+       tile, utilization over both levels within a point of 58%, west
+       pins beside each tile and beside the control region in the frozen
+       order on M4, ``clk`` at mid-height with ``scan_en`` and ``rst_n``
+       below it, the cascade pins at the tiles' x

@@ -1,0 +1,11 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+
+read_libraries
+read_lef $::env(TILE_LEF)
+read_liberty $::env(TILE_LIB)
+read_db $::env(INPUT_DB)
+
+swap_scan_flops
+
+write_db $::env(OUTPUT_DB)
