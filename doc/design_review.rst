@@ -91,7 +91,7 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
        pair, because each of the five writes clocks all 80 bits, so four
        pairs are lost or 640 hold multiplexers a tile are needed.
      - medium
-     - One gate per element pair (40 a tile at D of 4), each opening once
+     - One gate per element pair (80 a tile at D of 8), each opening once
        per reload.
      - bench run ``preload``, which reads back every element of every
        vector through the datapath

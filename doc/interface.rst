@@ -13,7 +13,7 @@ third edge after edge n.
 Block ports
 -----------
 
-``WEIGHT_DEPTH`` (D) is 4, so ``op_wsel`` is two bits a slice. Slice ``k``
+``WEIGHT_DEPTH`` (D) is 8, so ``op_wsel`` is three bits a slice. Slice ``k``
 (0 to 15, south to north) takes bits ``[k*w +: w]`` of each operand bus of
 width ``w`` a slice.
 
@@ -52,7 +52,7 @@ width ``w`` a slice.
      - E8M0 scale a slice
    * - ``op_wsel``
      - in
-     - 32
+     - 48
      - clk
      - weight vector of the bank, 0 to D-1
    * - ``op_bank``
@@ -235,7 +235,7 @@ at edge ``s``. A gapless load of 80 x D beats whose beat 0 is taken at edge
 
 ``u - 16 <= p0 <= s - (80 D - 44)``
 
-which for D of 4 is ``u - 16 <= p0 <= s - 276``. The window exists when
+which for D of 8 is ``u - 16 <= p0 <= s - 596``. The window exists when
 ``s - u >= 80 D - 60``, so a weight set that serves 80 x D cycles hides
 its successor's load. The sustained workload in the testbench runs on
 that schedule.
@@ -327,7 +327,7 @@ completes with ``apb_pslverr`` high, reads 0 and writes nothing. Writes to
      - ``ID``
      - [7:0] D, [15:8] 16, [31:16] 0x4D41
      - RO
-     - 0x4D411004
+     - 0x4D411008
      - block identity
 
 Unlisted bits read 0.
@@ -408,8 +408,8 @@ access phase that completes is the one sampled at edge 3. Before that,
 Slice tile ports
 ----------------
 
-The tile ``merino_slice`` has the operand fields of one slice (95 bits at
-D of 4), the cascade, the two control chains and scan. The chains have the
+The tile ``merino_slice`` has the operand fields of one slice (96 bits at
+D of 8), the cascade, the two control chains and scan. The chains have the
 same x and layer on the north and south edges, as the cascade has.
 
 .. list-table::
@@ -425,7 +425,7 @@ same x and layer on the north and south edges, as the cascade has.
      - core clock
    * - ``op_valid``, ``op_data``, ``op_scale``, ``op_wsel``, ``op_bank``, ``op_tag``, ``op_first``
      - in
-     - 1, 80, 8, 2, 1, 2, 1
+     - 1, 80, 8, 3, 1, 2, 1
      - operands of this slice
    * - ``casc_in_*``, ``casc_out_*``
      - in, out
@@ -437,7 +437,7 @@ same x and layer on the north and south edges, as the cascade has.
      - control on its way south, north edge
    * - ``down_in_wr_valid``, ``down_in_wr_hop``, ``down_in_wr_bank``, ``down_in_wr_vector``, ``down_in_wr_pair``, ``down_in_wr_data``
      - in
-     - 1, 4, 1, 2, 3, 16
+     - 1, 4, 1, 3, 3, 16
      - preload write on its way south, north edge
    * - ``down_out_*``
      - out
@@ -473,7 +473,7 @@ This order is written here and frozen at RTL freeze. Beside each tile,
 from its south edge:
 
 #. ``op_valid``, ``op_first``, ``op_tag[0]``, ``op_tag[1]``, ``op_bank``,
-   ``op_wsel[0]``, ``op_wsel[1]``
+   ``op_wsel[0]`` to ``op_wsel[2]``
 #. ``op_scale[0]`` to ``op_scale[7]``
 #. ``op_data[0]`` to ``op_data[79]``
 #. ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``

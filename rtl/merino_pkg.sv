@@ -1,7 +1,7 @@
 package merino_pkg;
 
   // weight depth, set from the first synthesis and tile placement
-  localparam int WEIGHT_DEPTH = 4;
+  localparam int WEIGHT_DEPTH = 8;
   localparam int WSEL_WIDTH = $clog2(WEIGHT_DEPTH);
 
   // column
