@@ -64,13 +64,16 @@ module merino_slice
   logic                  s0_valid;
   logic [LANES*8-1:0]    s0_data;
   logic [7:0]            s0_scale;
-  logic [WSEL_WIDTH-1:0] s0_wsel;
-  logic                  s0_bank;
+  logic [LANES*8-1:0]    s0_weight;
   logic [1:0]            s0_tag;
   logic                  s0_first;
   logic [1:0]            s0_format;
 
   assign accept = op_valid & up_in_enable & ~up_in_rst;
+
+  // the selected weight vector is read at the port and captured with the operands,
+  // so that the 16-way bank multiplexer stays out of the multiplier's stage
+  logic [LANES*8-1:0] weight_read;
 
   merino_clock_gate u_operand_gate (
     .clk         (clk),
@@ -86,8 +89,7 @@ module merino_slice
   always_ff @(posedge operand_clk) begin
     s0_data <= op_data;
     s0_scale <= op_scale;
-    s0_wsel <= op_wsel;
-    s0_bank <= op_bank;
+    s0_weight <= weight_read;
     s0_tag <= op_tag;
     s0_first <= op_first;
     s0_format <= up_in_format;
@@ -124,13 +126,16 @@ module merino_slice
     .gated_clk   (down_clk)
   );
 
+  // a write at hop zero goes into the bank at the edge that the chain register takes it, so that
+  // operands sampled by slice k from edge p + 17 - k on read it at the port
+  assign write_here = down_in_wr_valid & (down_in_wr_hop == '0);
+
   // the hop count is tested before the register, so that the south edge is driven by registers alone
   always_ff @(posedge clk) begin
     down_rst <= down_in_rst;
     down_enable <= down_in_enable;
     down_casc_en <= down_in_casc_en;
     down_format <= down_in_format;
-    write_here <= down_in_wr_valid & (down_in_wr_hop == '0);
     down_wr_valid <= down_in_wr_valid & (down_in_wr_hop != '0);
   end
 
@@ -155,22 +160,21 @@ module merino_slice
 
   // weight banks
   logic [LANES*8-1:0] bank_data [2];
-  logic [LANES*8-1:0] weight;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     merino_weight_bank u_bank (
       .clk          (clk),
       .scan_en      (scan_en),
-      .write_enable (write_here & (down_wr_bank == 1'(b))),
-      .write_vector (down_wr_vector),
-      .write_pair   (down_wr_pair),
-      .write_data   (down_wr_data),
-      .read_vector  (s0_wsel),
+      .write_enable (write_here & (down_in_wr_bank == 1'(b))),
+      .write_vector (down_in_wr_vector),
+      .write_pair   (down_in_wr_pair),
+      .write_data   (down_in_wr_data),
+      .read_vector  (op_wsel),
       .read_data    (bank_data[b])
     );
   end
 
-  assign weight = bank_data[s0_bank];
+  assign weight_read = bank_data[op_bank];
 
   // up chain
   logic       up_rst [3];
@@ -204,7 +208,7 @@ module merino_slice
     .s0_format (s0_format),
     .s0_data   (s0_data),
     .s0_scale  (s0_scale),
-    .weight    (weight),
+    .weight    (s0_weight),
     .s6_valid  (s6_valid),
     .s6_value  (s6_value)
   );
