@@ -27,7 +27,7 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
 
-.PHONY: synth synth-slice synth-mac equiv-slice early $(addprefix early-,$(LEVELS)) check check-design FORCE
+.PHONY: synth synth-slice synth-mac equiv-slice early $(addprefix early-,$(LEVELS)) check check-design model-check FORCE
 
 # synthesis
 synth: synth-slice synth-mac
@@ -53,6 +53,17 @@ build/%/equiv/proved: build/stamps/equiv-%
 	$(call prove,$*,$(RTL_$*))
 	cp build/stamps/equiv-$* $@
 
+# the same for the placed tile, with scan held off
+.PHONY: equiv-slice-placed
+equiv-slice-placed: build/merino_slice/equiv_placed/proved
+
+build/stamps/placed-equiv-%: build/%/place.v FORCE
+	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.placed.equiv.yaml tools/tools.mk build/$*/place.v
+
+build/%/equiv_placed/proved: build/stamps/placed-equiv-%
+	$(call prove_placed,$*,$(RTL_$*),build/$*/place.v)
+	cp build/stamps/placed-equiv-$* $@
+
 # constraints against each level's netlist or placed DEF
 early: $(addprefix early-,$(LEVELS))
 
@@ -60,11 +71,18 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	mkdir -p build/$*
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
-# what CI runs; the tile's bench is the block's, so it runs once, at the block
-check: check-design early equiv-slice
+# what CI runs, each target counted as one check
+CHECKS := tools-present model-check check-design synth layout check-floorplan equiv-slice-placed early
+
+check:
+	scripts/run_checks.sh $(CHECKS)
 
 check-design:
-	signoff run signoff/merino_mac.toml --only lock,design,bench -j $(SIGNOFF_CORES)
-	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES)
+	signoff run signoff/merino_mac.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/check-mac
+	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
+
+# the reference model against its exact cross-check
+model-check:
+	python3 tests/model/run_check.py
 
 FORCE:

@@ -31,16 +31,15 @@ SLICE_VIEWS := $(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib 
 .PHONY: layout slice-layout mac-layout layout-early layout-pictures check-floorplan FORCE
 
 layout: slice-layout mac-layout
-slice-layout: $(SLICE_DIR)/place.def $(SLICE_VIEWS)
+slice-layout: $(SLICE_DIR)/place.def $(SLICE_DIR)/place.v $(SLICE_VIEWS)
 mac-layout: $(MAC_DIR)/place.def
 layout-early: $(SLICE_DIR)/place.def $(MAC_DIR)/place.def $(SLICE_VIEWS)
-layout-pictures: $(SLICE_DIR)/place.png $(MAC_DIR)/place.png
+layout-pictures: $(SLICE_DIR)/place.png $(MAC_DIR)/place.png doc/images/merino_mac_north.png
 
 # sign-off's early run and the checks in CI take the placed levels
 EARLY_merino_slice := $(SLICE_DIR)/place.def
 EARLY_merino_mac := $(MAC_DIR)/place.def
 early-merino_mac: $(SLICE_VIEWS)
-check: check-floorplan
 FORCE:
 
 # tile
@@ -69,6 +68,12 @@ $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/scan_swap.odb FORCE
 
 $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.stamp
 	$(call run_stage,$(SLICE_FLOW)/place.tcl,$(SLICE_DIR)/logs/place.log,INPUT_DB=$(SLICE_DIR)/scan_swap.odb OUTPUT_DB=$(SLICE_DIR)/place.odb OUTPUT_DEF=$(SLICE_DIR)/place.def SDC_FILE=constraints/merino_slice.func.sdc REPORT_DIR=$(SLICE_DIR)/reports)
+
+$(SLICE_DIR)/netlist.stamp: $(SLICE_DIR)/place.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(SLICE_FLOW)/netlist.tcl
+
+$(SLICE_DIR)/place.v: $(SLICE_DIR)/netlist.stamp
+	$(call run_stage,$(SLICE_FLOW)/netlist.tcl,$(SLICE_DIR)/logs/netlist.log,INPUT_DB=$(SLICE_DIR)/place.odb OUTPUT_NETLIST=$@)
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC)
@@ -120,6 +125,12 @@ $(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def flow/picture.tcl
 $(MAC_DIR)/place.png: $(MAC_DIR)/place.def $(SLICE_DIR)/merino_slice.lef flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=300 $(MAC_TILE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(MAC_DIR)/logs/picture.log 2>&1
+
+# the north end of the block for the README: control region, tiles 15 and 14 and the strip
+doc/images/merino_mac_north.png: $(MAC_DIR)/place.def $(SLICE_DIR)/merino_slice.lef flow/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=500 AREA="0 610 68.7 743.04" $(MAC_TILE_ENV) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(MAC_DIR)/logs/picture_north.log 2>&1
 
 # the tile first: the block's utilization counts the tile's cells from its figures
 check-floorplan: $(SLICE_DIR)/place.odb $(MAC_DIR)/place.odb

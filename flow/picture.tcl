@@ -8,8 +8,12 @@ if {[info exists ::env(TILE_LEF)]} {
 }
 read_def $::env(DEF_FILE)
 
-# cells, pins and the straps of M4 to M7
-save_image -width $::env(IMAGE_WIDTH) \
+# cells, pins and the straps of M4 to M7, optionally of one area in um
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$area \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M3 false} \
