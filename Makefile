@@ -24,6 +24,9 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 # the layout's targets; it may set EARLY_<level> to a placed DEF and add prerequisites to check
 -include flow/layout.mk
 
+# the project's own checks of the targets that sign-off does not measure
+-include scripts/checks.mk
+
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
 

@@ -141,3 +141,7 @@ check-floorplan: $(SLICE_DIR)/place.odb $(MAC_DIR)/place.odb
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(MAC_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(MAC_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -h 'floorplan check' $(SLICE_DIR)/logs/check_floorplan.log $(MAC_DIR)/logs/check_floorplan.log
+
+# back end of each level, from placement to the routed database, GDS and views
+-include flow/merino_slice/backend.mk
+-include flow/merino_mac/backend.mk
