@@ -40,7 +40,7 @@ synth-slice: build/merino_slice/synth.v
 synth-mac: build/merino_mac/synth.v
 
 build/stamps/synth-%: FORCE
-	@scripts/stamp.sh $@ $(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(SS_LIBERTY) $(CELL_LEF)
+	@scripts/stamp.sh $@ $(RTL_$*) $(SDC_$*) tools/synth.tcl tools/synth.mk $(SS_LIBERTY) $(CELL_LEF)
 
 build/%/synth.v: build/stamps/synth-%
 	mkdir -p build/$*
@@ -50,7 +50,7 @@ build/%/synth.v: build/stamps/synth-%
 equiv-slice: build/merino_slice/equiv/proved
 
 build/stamps/equiv-%: build/%/synth.v FORCE
-	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.equiv.yaml tools/tools.mk build/$*/synth.v
+	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.equiv.yaml tools/equiv.mk tools/synth.mk build/$*/synth.v
 
 build/%/equiv/proved: build/stamps/equiv-%
 	$(call prove,$*,$(RTL_$*))
@@ -61,7 +61,7 @@ build/%/equiv/proved: build/stamps/equiv-%
 equiv-slice-placed: build/merino_slice/equiv_placed/proved
 
 build/stamps/placed-equiv-%: build/%/place.v FORCE
-	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.placed.equiv.yaml tools/tools.mk build/$*/place.v
+	@scripts/stamp.sh $@ $(RTL_$*) tools/$*.placed.equiv.yaml tools/equiv.mk tools/synth.mk build/$*/place.v
 
 build/%/equiv_placed/proved: build/stamps/placed-equiv-%
 	$(call prove_placed,$*,$(RTL_$*),build/$*/place.v)

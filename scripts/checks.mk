@@ -1,0 +1,97 @@
+# checks of the targets that sign-off does not measure
+
+ifndef SIM
+include tools/tools.mk
+endif
+PNR_RUN ?= $(PNR) -exit
+
+CHECKS_DIR ?= build/checks
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+
+.PHONY: flat-timing clock-insertion slvt-share scan-shift fourstate
+
+# both levels as a whole sign-off run leaves them, else as placed with estimated wires
+SIGNOFF_OUT ?= build/signoff
+FINAL_FILES := $(foreach level,merino_mac merino_slice,$(SIGNOFF_OUT)/$(level)/layout/final.v $(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+
+ifneq ($(wildcard $(FINAL_FILES)),)
+CHECK_STAGE := final
+BLOCK_NETLIST := $(SIGNOFF_OUT)/merino_mac/layout/final.v
+TILE_NETLIST := $(SIGNOFF_OUT)/merino_slice/layout/final.v
+parasitics = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+$(FINAL_FILES):
+	@echo "FAIL  $@ is missing, while other files of the routed levels exist"
+	@exit 1
+else
+CHECK_STAGE := placed
+BLOCK_NETLIST := $(CHECKS_DIR)/placed/merino_mac.v
+TILE_NETLIST := $(CHECKS_DIR)/placed/merino_slice.v
+parasitics = $(CHECKS_DIR)/placed/$(1).spef
+endif
+
+PARASITICS := $(foreach level,merino_mac merino_slice,$(foreach corner,SS FF,$(call parasitics,$(level),$(corner))))
+
+# the kit has one set of wire rules, so one estimate serves both corners
+$(CHECKS_DIR)/placed/%.v $(CHECKS_DIR)/placed/%.spef &: build/%/place.odb scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)/placed
+	@PLACED_DB=$< NETLIST=$(CHECKS_DIR)/placed/$*.v SPEF=$(CHECKS_DIR)/placed/$*.spef \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/placed/$*.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/placed/$*.log; exit 1; }
+
+# a check passes only on its own pass line and a zero exit
+define verdict
+{ grep -hE "^(pass|FAIL|note)|^Error|ERROR|$(2)" $(1) || true; grep -q "$(2)" $(1) || { grep -q "^FAIL" $(1) || echo "FAIL  no verdict in $(1)"; false; }; }
+endef
+
+# flat timing at SS and FF, a session each
+flat-timing: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner STAGE=$(CHECK_STAGE) SDC=constraints/merino_mac.func.sdc REPORT=$(CHECKS_DIR)/flat/$$corner.rpt \
+	  BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,$$corner) \
+	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,$$corner) \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$$corner.log 2>&1 || status=1; \
+	  $(call verdict,$(CHECKS_DIR)/flat/$$corner.log,^flat timing at $$corner: passed) || status=1; \
+	done; \
+	exit $$status
+
+# clock insertion and skew over both levels, and the trunk and a tile's tree each at its level
+clock_inputs = BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,SS) BLOCK_SDC=constraints/merino_mac.func.sdc \
+  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,SS) TILE_SDC=constraints/merino_slice.func.sdc \
+  TILE_LIBERTY=build/merino_slice/merino_slice_slow.lib
+
+clock-insertion: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_slice/merino_slice_slow.lib
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for level in tile block flat; do \
+	  LEVEL=$$level $(clock_inputs) $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock/$$level.log 2>&1 || status=1; \
+	  $(call verdict,$(CHECKS_DIR)/clock/$$level.log,^clock insertion at the $$level level: passed) || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share over the block and sixteen tiles
+slvt-share: $(BLOCK_NETLIST) $(TILE_NETLIST)
+	@echo "note  $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
+	@scripts/slvt_share.py $(BLOCK_NETLIST) $(TILE_NETLIST)
+
+# the kit's cell models under every flavor's names, for the simulations
+$(CELL_MODELS): scripts/scan_shift.py
+	@scripts/scan_shift.py models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# a pattern shifted through every chain at 100 MHz on the netlists of both levels
+scan-shift: $(CELL_MODELS) $(BLOCK_NETLIST) $(TILE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@echo "note  $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
+	@scripts/scan_shift.py chains $(BLOCK_NETLIST) $(TILE_NETLIST) $(CELL_MODELS) $(CHECKS_DIR)/scan/chains.hex
+	@status=0; \
+	$(call simulate,scan_shift,$(CELL_MODELS) $(TILE_NETLIST) $(BLOCK_NETLIST) scripts/scan_shift.sv +chains=$(CHECKS_DIR)/scan/chains.hex,$(CHECKS_DIR)/scan/shift.log) > /dev/null || status=1; \
+	$(call verdict,$(CHECKS_DIR)/scan/shift.log,^scan shift passed) && exit $$status
+
+# no control output unknown after reset, on the block's RTL
+fourstate: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(call simulate,merino_mac_fourstate_tb,$(CELL_MODELS) $(RTL_merino_mac) tests/fourstate/merino_mac_fourstate_tb.sv,$(CHECKS_DIR)/fourstate.log) > /dev/null || status=1; \
+	$(call verdict,$(CHECKS_DIR)/fourstate.log,^four-state check passed) && exit $$status
