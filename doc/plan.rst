@@ -113,9 +113,11 @@ The return chain passes through three registers in every tile and carries
 the reset, the enable and the format. Each tile applies them exactly three
 cycles after the tile below, as the operand skew does, so every wavefront
 is computed whole in one format or dropped whole by a reset or a disable.
-The control region applies the returned reset to the accumulator seven
-cycles after the top tile, which is where the top tile's sum of the same
-wavefront arrives. No control net spans more than one tile.
+The returned reset leaves the top tile together with the sums that the
+top tile's cascade adder took or dropped, so the control region applies it
+at once to the sums that it samples, and clears the accumulator's adder and
+entries four cycles later, once the last sum from before the reset has
+been written. No control net spans more than one tile.
 
 Control region
 --------------

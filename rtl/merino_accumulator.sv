@@ -20,8 +20,9 @@ module merino_accumulator (
   output logic        collision
 );
 
-  logic [6:0]  rst_delay;
-  logic        acc_rst;
+  logic [3:0]  rst_delay;
+  logic        add_rst;
+  logic        entry_rst;
   logic        sum_valid;
   logic [1:0]  sum_tag;
   logic [31:0] sum_data;
@@ -34,16 +35,19 @@ module merino_accumulator (
   logic [3:0]  entry_load;
   logic [3:0]  entry_clk;
 
-  // seven registers bring the reset to the top sum of its own wavefront
+  // the top tile's returned reset arrives with the sums that its cascade adder took or dropped,
+  // so it gates the sampled sum at once; the adder and the entries are cleared four cycles later,
+  // once the last sum from before the reset has been written
   always_ff @(posedge clk) begin
-    rst_delay <= {rst_delay[5:0], up_rst};
+    rst_delay <= {rst_delay[2:0], up_rst};
   end
 
-  assign acc_rst = rst_delay[6];
+  assign add_rst = up_rst & rst_delay[3];
+  assign entry_rst = rst_delay[3];
 
   // A1, with the entry read a cycle early so that the adder starts from registers
   always_ff @(posedge clk) begin
-    sum_valid <= top_valid & ~acc_rst;
+    sum_valid <= top_valid & ~up_rst;
     sum_tag <= top_tag;
     sum_data <= top_data;
     addend <= top_first ? 32'd0 : entry_read;
@@ -54,7 +58,7 @@ module merino_accumulator (
 
   // tags of the updates in the adder's C1 and C2, C3 being its output
   always_ff @(posedge clk) begin
-    if (acc_rst) begin
+    if (add_rst) begin
       stage_valid <= 2'd0;
     end else begin
       stage_valid <= {stage_valid[0], update};
@@ -74,7 +78,7 @@ module merino_accumulator (
     .SIDE_WIDTH (2)
   ) u_add (
     .clk       (clk),
-    .rst       (acc_rst),
+    .rst       (add_rst),
     .scan_en   (scan_en),
     .in_valid  (update),
     .in_a      (addend),
@@ -89,7 +93,7 @@ module merino_accumulator (
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [31:0] value;
 
-    assign entry_load[i] = acc_rst | (res_valid & (res_tag == 2'(i)));
+    assign entry_load[i] = entry_rst | (res_valid & (res_tag == 2'(i)));
 
     merino_clock_gate u_gate (
       .clk         (clk),
@@ -99,7 +103,7 @@ module merino_accumulator (
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      value <= acc_rst ? 32'd0 : res_data;
+      value <= entry_rst ? 32'd0 : res_data;
     end
 
     assign entry[i] = value;
