@@ -75,16 +75,7 @@ $(SLICE_DIR)/netlist.stamp: $(SLICE_DIR)/place.odb FORCE
 $(SLICE_DIR)/place.v: $(SLICE_DIR)/netlist.stamp
 	$(call run_stage,$(SLICE_FLOW)/netlist.tcl,$(SLICE_DIR)/logs/netlist.log,INPUT_DB=$(SLICE_DIR)/place.odb OUTPUT_NETLIST=$@)
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC)
-
-SLICE_VIEWS_ENV = INPUT_DB=$(SLICE_DIR)/place.odb SDC_FILE=constraints/merino_slice.views.sdc
-
-$(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib &: $(SLICE_DIR)/views.stamp
-	$(call run_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/logs/views_slow.log,$(SLICE_VIEWS_ENV) CORNER=slow OUTPUT_LEF=$(SLICE_DIR)/merino_slice.lef OUTPUT_LIB=$(SLICE_DIR)/merino_slice_slow.lib)
-
-$(SLICE_DIR)/merino_slice_typical.lib $(SLICE_DIR)/merino_slice_fast.lib: $(SLICE_DIR)/merino_slice_%.lib: $(SLICE_DIR)/views.stamp
-	$(call run_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/logs/views_$*.log,$(SLICE_VIEWS_ENV) CORNER=$* OUTPUT_LIB=$@)
+# the tile's views come from the routed tile, in flow/merino_slice/backend.mk
 
 # block
 

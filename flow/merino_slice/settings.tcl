@@ -23,3 +23,82 @@ set strap_offset 2.16
 # placement
 set routing_layers M2-M5
 set place_density 0.65
+
+# back end
+set backend_threads 8
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# scan stitching in strips of eight rows, crossed east and west in turn
+set scan_chains 4
+set scan_strip_height 2.16
+set sync_first_stage {sync[^/]*[./]stage\[0\]}
+
+# clock tree, times in ps at SS
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_routing_layers M4-M5
+set insertion_budget 250
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set routing_adjustment 0.25
+set route_threads 4
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# one Liberty file a cell group and threshold voltage, the earliest release.
+# The platform ships the RVT SIMPLE group at FF twice under one library name,
+# and only the earlier file belongs to its corner lists.
+proc corner_libraries {corner} {
+  global platform_dir
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set releases [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+      lappend files [lindex $releases 0]
+    }
+  }
+  return $files
+}
+
+# both modes, with the constraints from SDC_DIR
+proc read_modes {reports stage} {
+  foreach mode {func shift} {
+    set_mode $mode
+    read_constraints $::env(SDC_DIR)/merino_slice.$mode.sdc $reports/${stage}_${mode}_sdc.log
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+proc read_scenes {database reports stage} {
+  # the FF RVT SIMPLE library lacks a table group of some XOR and XNOR arcs,
+  # which the timer then passes by with a warning at every update, also while
+  # the constraints are read
+  suppress_message STA 1122
+  set libraries {}
+  foreach corner {SS FF} {
+    dict set libraries $corner [corner_libraries $corner]
+    foreach file [dict get $libraries $corner] {
+      read_liberty $file
+    }
+  }
+  read_db $database
+  foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty [dict get $libraries SS]
+    define_scene ${mode}_fast -mode $mode -liberty [dict get $libraries FF]
+  }
+  read_modes $reports $stage
+}
