@@ -237,9 +237,10 @@ Tile views in the block
 The tile enters the block as a macro. Its abstract closes every layer that
 the tile uses over the whole tile, so that the block routes across a tile
 on M6 and M7 only. Its timing models at the slow, typical and fast corners
-are written from the placed tile, one corner a session, with the
-constraints that leave out the input drivers, since a model would
-otherwise count the clock port's driver into every arc.
+are written from the routed tile with extracted parasitics, one corner a
+session, with the constraints that leave out the input drivers, since a
+model would otherwise count the clock port's driver into every arc. Every
+tile port has a buffer at the tile's edge, placed in the scan stage.
 
 Placement
 ---------
