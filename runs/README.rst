@@ -59,3 +59,73 @@ level in um2, macros excluded.
      - not run
      - 490
      - ``r02_first_placement.rst``
+   * - r10
+     - tile, D = 8
+     - routed, timing sign-off
+     - +42.0
+     - 0
+     - +12.6
+     - 0
+     - 0 (router)
+     - 1,928
+     - ``r10_tile_back_end.rst``
+   * - r11
+     - tile, D = 8
+     - routed, GDS, sign-off
+     - +44.8
+     - 0
+     - +12.4
+     - 0
+     - 28,432 cells misplaced in the GDS
+     - 1,923
+     - ``r11_tile_gds_merge.rst``
+   * - r12
+     - tile, D = 8
+     - signed off
+     - +44.8
+     - 0
+     - +12.4
+     - 0
+     - 0 beyond stock rules
+     - 1,923
+     - ``r12_tile_signoff.rst``
+   * - r21
+     - block, D = 8
+     - clock tree and repair
+     - +21.0
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 505
+     - ``r21_block_clock.rst``
+   * - r22
+     - block, D = 8
+     - detailed route
+     - +85.3
+     - 0
+     - +11.7
+     - 0
+     - 326 router faults at the tile edges
+     - 523
+     - ``r22_block_route.rst``
+   * - r23
+     - block, D = 8
+     - sign-off timing and IR drop
+     - +54.8
+     - 0
+     - +9.1
+     - 0
+     - not run
+     - 555
+     - ``r23_block_supply_and_timing.rst``
+   * - r24
+     - block, D = 8
+     - whole sign-off
+     - +83.1
+     - 0
+     - +10.4
+     - 0
+     - 391 router markers, 699 in four rules
+     - 523
+     - ``r24_block_signoff.rst``

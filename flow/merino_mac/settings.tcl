@@ -19,3 +19,168 @@ set m9_pitch 21.6
 # placement
 set routing_layers M2-M7
 set place_density 0.60
+
+# back end
+set backend_threads 4
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock trunk: one cell a level from the root, double spacing
+set trunk_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_x 0.324
+set trunk_spacing *2
+set trunk_layers M6-M7
+
+# clock trees below the trunk, in LVT
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root BUFx12f_ASAP7_75t_L
+set tree_skew 20
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 20
+
+# repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_threads 4
+set routing_adjustment 0.3
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# limits of the clock at SS, in ps: the trunk's share, and both levels
+set trunk_limit 330
+set insertion_limit 595
+set skew_limit 100
+
+# one Liberty file a cell group and threshold voltage, the earlier release
+# where the platform ships two
+proc corner_libraries {corner} {
+  global platform_dir
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+  }
+  return $files
+}
+
+# the constraints of both modes from SDC_DIR, with propagated clocks once the
+# tree is built
+proc read_modes {reports stage} {
+  foreach mode {func shift} {
+    set_mode $mode
+    read_constraints $::env(SDC_DIR)/merino_mac.$mode.sdc $reports/${stage}_${mode}_sdc.log
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# both modes at SS and FF, the tile by its views of the same corner
+proc read_scenes {database reports stage} {
+  # the FF RVT SIMPLE library lacks a table group of some XOR and XNOR arcs,
+  # which the timer then passes by with a warning at every update, also while
+  # the constraints are read
+  suppress_message STA 1122
+  set libraries {}
+  foreach {corner tile} {SS TILE_LIB_SLOW FF TILE_LIB_FAST} {
+    dict set libraries $corner [concat [corner_libraries $corner] $::env($tile)]
+    foreach file [dict get $libraries $corner] {
+      read_liberty $file
+    }
+  }
+  read_db $database
+  foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty [dict get $libraries SS]
+    define_scene ${mode}_fast -mode $mode -liberty [dict get $libraries FF]
+  }
+  read_modes $reports $stage
+}
+
+# clk arrival at a pin at one scene, midway between early and late
+proc arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the tile's own tree behind its clk pin at SS, from the clock tree path of
+# its view at the slew that the pin sees
+proc tile_tree {pin kind} {
+  set file [open $::env(TILE_LIB_SLOW)]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $text -> template values]} {
+    fail "the tile's view gives no $kind clock tree path at clk"
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern [string map [list @ $template] {lu_table_template\(@\) \{[^\}]*index_1\("([^"]*)"}]
+  if {![regexp $pattern $text -> index]} {
+    fail "the tile's view has no template $template"
+  }
+  set index [split $index ,]
+  set slew [get_property $pin slew_max_rise]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# insertion and skew at SS over both levels: the trunk at the tile pins, the
+# tiles' own trees from their views, and the block's registers; a miss of
+# the limits ends the run
+proc clock_levels {report} {
+  global trunk_limit insertion_limit skew_limit
+  set trunk {}
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [sta::db_to_sta_pin [$inst findITerm clk]]
+      set at [arrival $pin func_slow]
+      lappend trunk $at
+      lappend tiles [expr {$at + [tile_tree $pin min]}] [expr {$at + [tile_tree $pin max]}]
+    }
+  }
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend registers [arrival $pin func_slow]
+    }
+  }
+  if {[llength $trunk] == 0 || [llength $registers] == 0} {
+    fail "clk reaches [llength $trunk] tiles and [llength $registers] registers"
+  }
+  set earliest [tcl::mathfunc::min {*}$tiles {*}$registers]
+  set latest [tcl::mathfunc::max {*}$tiles {*}$registers]
+  set file [open $report w]
+  puts $file [format "trunk at the tile pins   %6.1f to %6.1f ps, limit %.0f" [tcl::mathfunc::min {*}$trunk] [tcl::mathfunc::max {*}$trunk] $trunk_limit]
+  puts $file [format "tiles' registers         %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+  puts $file [format "block's registers        %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+  puts $file [format "insertion                %6.1f ps, limit %.0f" $latest $insertion_limit]
+  puts $file [format "skew                     %6.1f ps, limit %.0f" [expr {$latest - $earliest}] $skew_limit]
+  close $file
+  puts [exec cat $report]
+  if {[tcl::mathfunc::max {*}$trunk] > $trunk_limit || $latest > $insertion_limit || $latest - $earliest > $skew_limit} {
+    fail "the clock misses its insertion or skew limit, see $report"
+  }
+}
