@@ -26,6 +26,7 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 
 # the project's own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
+-include tb/bench.mk
 
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
@@ -75,13 +76,13 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
 # what CI runs, each target counted as one check
-CHECKS := tools-present model-check check-design synth layout check-floorplan equiv-slice-placed early
+CHECKS := tools-present model-check check-design fourstate synth layout check-floorplan equiv-slice-placed early
 
 check:
 	scripts/run_checks.sh $(CHECKS)
 
 check-design:
-	signoff run signoff/merino_mac.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/check-mac
+	signoff run signoff/merino_mac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
 # the reference model against its exact cross-check

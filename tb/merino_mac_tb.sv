@@ -107,6 +107,7 @@ module merino_mac_tb;
   int checked_results;
   int checked_reads;
   int checked_cases;
+  int checked_specials;
   longint judge_from;
 
   // random numbers
@@ -118,6 +119,9 @@ module merino_mac_tb;
   int wave_case [RING];
   logic [SLICES*LANES*8-1:0] wave_weight [RING];
   logic [SLICES-1:0] wave_known [RING];
+  logic wave_special [RING];
+  int wave_load [RING];
+  logic wave_mixed [RING];
   directed_t directed [$];
 
   // generator settings
@@ -142,6 +146,7 @@ module merino_mac_tb;
   // weights as the block holds them
   logic [15:0] weight_pair [SLICES][2][WEIGHT_DEPTH][PAIRS];
   logic weight_known [SLICES][2][WEIGHT_DEPTH][PAIRS];
+  int weight_load [SLICES][2][WEIGHT_DEPTH][PAIRS];
   write_t write_queue [$];
   logic [15:0] load_image [2][LOAD_BEATS];
 
@@ -156,6 +161,7 @@ module merino_mac_tb;
   longint bank_ready [2];
   longint bank_fresh [2];
   longint load_start;
+  int load_count;
 
   // core reset
   logic rst_request;
@@ -560,30 +566,83 @@ module merino_mac_tb;
     wave.casc_data = random_fp32();
   endfunction
 
+  // the weight vector that holds the special weight of a lane
+  function automatic logic special_bank(input int lane);
+    return lane < WEIGHT_DEPTH;
+  endfunction
+
+  function automatic int special_vector(input int lane);
+    return lane < WEIGHT_DEPTH ? lane : CLEAN_VECTOR + 1 + lane - WEIGHT_DEPTH;
+  endfunction
+
+  // one slice valid, so that no other slice's NaN hides a missed special
+  function automatic void special_wave(inout wave_t wave, input int index, input logic weight_side);
+    int slice;
+    int lane;
+
+    slice = index / LANES;
+    lane = index % LANES;
+    wave.valid[slice] = 1'b1;
+    wave.data[80*slice +: 80] = random_operand(gen_format, -1, 1'b0);
+    wave.scale[8*slice +: 8] = 8'(120 + random_below(15));
+    wave.bank[slice] = weight_side ? special_bank(lane) : 1'b0;
+    wave.wsel[WSEL_WIDTH*slice +: WSEL_WIDTH] = WSEL_WIDTH'(weight_side ? special_vector(lane) : CLEAN_VECTOR);
+    wave.first[slice] = 1'b1;
+    if (!weight_side)
+      wave.data[80*slice + 8*lane +: 8] = special_byte(gen_format, random_word());
+  endfunction
+
+  // E5M2 on the clean vector: lanes 0 and 1 cancel, and lane 2 leaves a sum
+  // whose leading one sits at its exponent less one. The scale brings every
+  // slice near 1.0, so that a leading one found in the wrong place shows
+  function automatic void lead_wave(inout wave_t wave, input int index);
+    int position;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      position = (index + slice) % 30;
+      wave.valid[slice] = 1'b1;
+      wave.data[80*slice +: 80] = '0;
+      wave.data[80*slice +: 8] = {random_word() % 2 == 0, 7'h08};
+      wave.data[80*slice + 8 +: 8] = wave.data[80*slice +: 8] ^ 8'h80;
+      wave.data[80*slice + 16 +: 8] = {random_word() % 2 == 0, 5'(position + 1), 2'(random_word())};
+      wave.scale[8*slice +: 8] = 8'(157 - position);
+      wave.bank[slice] = 1'b0;
+      wave.wsel[WSEL_WIDTH*slice +: WSEL_WIDTH] = WSEL_WIDTH'(CLEAN_VECTOR);
+      wave.first[slice] = 1'b1;
+    end
+  endfunction
+
   function automatic void generate_wave(input longint wave_index);
     directed_t entry;
     wave_t wave;
     int slot;
     int tag;
     int case_index;
+    logic entry_special;
 
     wave = garbage_wave();
     case_index = -1;
+    entry_special = 1'b0;
     if (directed.size() > 0) begin
       entry = directed.pop_front();
+      entry_special = entry.kind == DIRECTED_SPECIAL_OPERAND || entry.kind == DIRECTED_SPECIAL_WEIGHT;
       case (entry.kind)
         DIRECTED_CASE: case_wave(wave, entry.index);
         DIRECTED_READBACK: readback_wave(wave, entry.bank, entry.index);
         DIRECTED_TAGGED: tagged_wave(wave, entry.tag, entry.first, entry.cascade_only);
+        DIRECTED_SPECIAL_OPERAND: special_wave(wave, entry.index, 1'b0);
+        DIRECTED_SPECIAL_WEIGHT: special_wave(wave, entry.index, 1'b1);
+        DIRECTED_LEAD: lead_wave(wave, entry.index);
         default: ;
       endcase
 
-      // cases and readbacks take the next free tag
-      if (entry.kind == DIRECTED_CASE || entry.kind == DIRECTED_READBACK) begin
+      // all but tagged wavefronts take the next free tag
+      if (entry.kind != DIRECTED_TAGGED && entry.kind != DIRECTED_EMPTY) begin
         tag = pick_tag(wave_index);
         if (tag < 0) begin
           directed.push_front(entry);
           wave.valid = '0;
+          entry_special = 1'b0;
         end else begin
           set_wave_tag(wave, 2'(tag));
           case_index = entry.kind == DIRECTED_CASE ? entry.index : -1;
@@ -603,7 +662,10 @@ module merino_mac_tb;
     wave_ring[slot] = wave;
     wave_number[slot] = wave_index;
     wave_case[slot] = case_index;
+    wave_special[slot] = entry_special;
     wave_known[slot] = '0;
+    wave_load[slot] = -1;
+    wave_mixed[slot] = 1'b0;
   endfunction
 
   function automatic void push_directed(input directed_kind_t kind, input int index, input logic bank,
@@ -645,6 +707,7 @@ module merino_mac_tb;
       write = write_queue.pop_front();
       weight_pair[write.slice][write.bank][write.vector][write.pair] = write.data;
       weight_known[write.slice][write.bank][write.vector][write.pair] = 1'b1;
+      weight_load[write.slice][write.bank][write.vector][write.pair] = write.load;
     end
   endfunction
 
@@ -666,6 +729,11 @@ module merino_mac_tb;
       for (int pair = 0; pair < PAIRS; pair++) begin
         wave_weight[slot][80*slice + 16*pair +: 16] = weight_pair[slice][bank][vector][pair];
         known = known & weight_known[slice][bank][vector][pair];
+        if (wave_ring[slot].valid[slice]) begin
+          if (wave_load[slot] >= 0 && wave_load[slot] != weight_load[slice][bank][vector][pair])
+            wave_mixed[slot] = 1'b1;
+          wave_load[slot] = weight_load[slice][bank][vector][pair];
+        end
       end
       wave_known[slot][slice] = known;
     end
@@ -707,6 +775,7 @@ module merino_mac_tb;
     end
 
     if (load_beat == 0) begin
+      load_count++;
       load_ready = 0;
       load_start = beat_edge;
       add_loading_level(edge_ps(beat_edge), 1'b1);
@@ -718,6 +787,7 @@ module merino_mac_tb;
     write.vector = (load_beat % SLICE_BEATS) / PAIRS;
     write.pair = load_beat % PAIRS;
     write.data = beat.data;
+    write.load = load_count;
     write_queue.push_back(write);
     if (beat_edge + WEIGHT_DELAY - (SKEW + 1) * slice > load_ready)
       load_ready = beat_edge + WEIGHT_DELAY - (SKEW + 1) * slice;
@@ -1030,6 +1100,14 @@ module merino_mac_tb;
         changes[open_change].high = high;
     end
 
+    // every wavefront of the special sweeps gives NaN
+    if (wave_special[slot] && base_mode == MODE_WHOLE && !mode_matched[1]) begin
+      if (observed.valid === 1'b1 && observed.data === FP32_NAN)
+        checked_specials++;
+      else
+        fail($sformatf("special wavefront %0d gave %s", wave_index, sum_text(observed)));
+    end
+
     // a directed case also against its own word
     if (wave_case[slot] >= 0 && base_mode == MODE_WHOLE && !mode_matched[1]) begin
       case_word = case_words[wave_case[slot]][31:0];
@@ -1038,6 +1116,9 @@ module merino_mac_tb;
       checked_cases++;
     end
 
+    // a reload inside its window is hidden, so no wavefront mixes two loads
+    if (wave_index >= window_first && wave_index <= window_last && wave_mixed[slot])
+      fail($sformatf("wavefront %0d of the workload reads two loads of one bank", wave_index));
     if (wave_index >= window_first && wave_index <= window_last && base_mode == MODE_WHOLE && open_reset < 0
         && open_change < 0 && (enable_format[0] & CTRL_ENABLE) != 0) begin
       for (int slice = 0; slice < SLICES; slice++)
@@ -1104,7 +1185,11 @@ module merino_mac_tb;
       reset.released = NEVER;
       reset.cut_low = next_edge - CUT_BEFORE;
       reset.cut_high = next_edge + CUT_AFTER;
+      reset.held = apb_ctrl;
       core_resets.push_back(reset);
+      if (changes.size() > 1 && change_settled >= next_edge
+          && changes[changes.size() - 1].value != changes[changes.size() - 2].value)
+        fail("bench: a core reset meets a CTRL change in flight");
       if (trace)
         $display("trace: rst_n first sampled low at edge %0d", next_edge);
       record.flags = 3'b111;
@@ -1120,10 +1205,24 @@ module merino_mac_tb;
       core_resets[core_resets.size() - 1].released = next_edge;
       if (trace)
         $display("trace: rst_n first sampled high at edge %0d", next_edge);
-      change.value = apb_ctrl;
-      change.low = next_edge;
-      change.high = next_edge;
+
+      // the copy takes at edge 2 the value held when the reset began, and a
+      // value written during the reset follows within five periods of each clock
+      change.value = core_resets[core_resets.size() - 1].held;
+      change.low = next_edge + 2;
+      change.high = next_edge + 2;
       changes.push_back(change);
+      change_settled = change.high;
+      if (apb_ctrl != change.value) begin
+        change.value = apb_ctrl;
+        change.low = next_edge + 3;
+        change.high = edge_at_or_before(edge_ps(next_edge + 2) + 5 * apb_period_ps + 5 * clk_period_ps);
+        changes.push_back(change);
+        change_settled = change.high;
+        if (trace)
+          $display("trace: CTRL %02h reaches the core between edges %0d and %0d", apb_ctrl, change.low,
+                   change.high);
+      end
       level.time_ps = edge_ps(next_edge);
       level.level = 1'b0;
       reset_levels.push_back(level);
@@ -1387,18 +1486,32 @@ module merino_mac_tb;
     logic slave_error;
     longint done_ps;
     change_t change;
+    core_reset_t last_reset;
 
     wait_until_edge(change_settled + 8);
     apb_write(address, value, slave_error, done_ps);
     if (slave_error !== 1'b0)
       fail("write to CTRL gave an error");
     apb_ctrl = value & CTRL_BITS;
+    gen_format = apb_ctrl[5:4];
+
+    // a write during a core reset reaches the copy after the release
+    last_reset = core_resets[core_resets.size() - 1];
+    if (last_reset.released == NEVER) begin
+      if (done_ps < edge_ps(last_reset.asserted))
+        fail("bench: a CTRL write meets the start of a core reset");
+      if (trace)
+        $display("trace: CTRL %02h written during the core reset", apb_ctrl);
+      return;
+    end
+    if (done_ps < edge_ps(last_reset.released + 3))
+      fail("bench: a CTRL write meets the end of a core reset");
+
     change.value = apb_ctrl;
     change.low = edge_at_or_after(done_ps);
     change.high = edge_at_or_before(done_ps + 5 * apb_period_ps + 5 * clk_period_ps);
     changes.push_back(change);
     change_settled = change.high;
-    gen_format = apb_ctrl[5:4];
     if (trace)
       $display("trace: CTRL %02h reaches the core between edges %0d and %0d", apb_ctrl, change.low, change.high);
   endtask
@@ -1624,6 +1737,8 @@ module merino_mac_tb;
       case_count++;
     if (case_count == 0 || case_count >= 128)
       fail($sformatf("the case list has %0d cases and no end", case_count));
+    if (case_count > CLEAN_VECTOR * SLICES)
+      fail($sformatf("bench: %0d cases reach the vectors of the sweeps", case_count));
     for (int index = 0; index < case_count; index++) begin
       if (model_vector(case_words[index][201:200], case_words[index][199:120], case_words[index][119:40],
                        case_words[index][39:32]) !== case_words[index][31:0])
@@ -1643,6 +1758,31 @@ module merino_mac_tb;
     end
   endfunction
 
+  // the sweeps' vectors of every slice
+  function automatic void sweep_image();
+    logic [79:0] weights;
+    logic bank;
+    int vector;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane <= LANES; lane++) begin
+        for (int pair = 0; pair < PAIRS; pair++)
+          weights[16*pair +: 16] = weight_pair_value(WEIGHTS_SAFE);
+        if (lane == LANES) begin
+          bank = 1'b0;
+          vector = CLEAN_VECTOR;
+          weights[23:0] = {SWEEP_SMALL, SWEEP_WEIGHT, SWEEP_WEIGHT};
+        end else begin
+          bank = special_bank(lane);
+          vector = special_vector(lane);
+          weights[8*lane +: 8] = {random_word() % 2 == 0, 7'h7F};
+        end
+        for (int pair = 0; pair < PAIRS; pair++)
+          load_image[bank][beat_index(slice, vector, pair)] = weights[16*pair +: 16];
+      end
+    end
+  endfunction
+
   task automatic test_special();
     logic [1:0] format;
 
@@ -1650,6 +1790,7 @@ module merino_mac_tb;
     load_cases();
     case_image(1'b0);
     case_image(1'b1);
+    sweep_image();
     bring_up(CTRL_ENABLE | CTRL_CASC_EN, 1'b1, WEIGHTS_SPECIAL);
     traffic_defaults();
     gen_format = FORMAT_E4M3;
@@ -1675,9 +1816,29 @@ module merino_mac_tb;
       gen_casc_special = 30;
       wait_edges(90);
     end
+    // every lane of every slice with a special operand and with a special
+    // weight, then the leading one of the sum at each position
+    gen_on = 1'b0;
+    wait_directed_done();
+    for (int step = 0; step < 2; step++) begin
+      format = 2'(step);
+      write_ctrl(CTRL_ENABLE | CTRL_CASC_EN | {26'h0, format, 4'h0});
+      wait_change_settled();
+      for (int index = 0; index < SLICES * LANES; index++) begin
+        push_directed(DIRECTED_SPECIAL_OPERAND, index, 1'b0, 2'd0, 1'b1, 1'b0);
+        push_directed(DIRECTED_SPECIAL_WEIGHT, index, 1'b0, 2'd0, 1'b1, 1'b0);
+      end
+      if (format == FORMAT_E5M2) begin
+        for (int index = 0; index < 30; index++)
+          push_directed(DIRECTED_LEAD, index, 1'b0, 2'd0, 1'b1, 1'b0);
+      end
+      wait_directed_done();
+    end
     finish_traffic();
     if (checked_cases != case_count)
       fail($sformatf("%0d of %0d cases were checked", checked_cases, case_count));
+    if (checked_specials != 4 * SLICES * LANES)
+      fail($sformatf("%0d special wavefronts gave NaN, %0d expected", checked_specials, 4 * SLICES * LANES));
   endtask
 
   task automatic test_sparse();
@@ -2173,6 +2334,7 @@ module merino_mac_tb;
     checked_results = 0;
     checked_reads = 0;
     checked_cases = 0;
+    checked_specials = 0;
     edge_count = 0;
     judge_from = 128;
     watchdog_edges = 8000;
@@ -2185,6 +2347,8 @@ module merino_mac_tb;
     period_ns = 0.0;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
+    if (WEIGHT_DEPTH != DEPTH)
+      fail($sformatf("the block holds %0d weight vectors a bank, not %0d", WEIGHT_DEPTH, DEPTH));
     if (period_ns <= 0.0) begin
       fail("no +period_ns given");
       period_ns = 1.111;
@@ -2204,8 +2368,11 @@ module merino_mac_tb;
       wave_ring[slot] = '0;
       wave_number[slot] = -1;
       wave_case[slot] = -1;
+      wave_special[slot] = 1'b0;
       wave_weight[slot] = '0;
       wave_known[slot] = '0;
+      wave_load[slot] = -1;
+      wave_mixed[slot] = 1'b0;
       result_ring[slot] = '0;
     end
     directed.delete();
@@ -2215,6 +2382,7 @@ module merino_mac_tb;
           for (int pair = 0; pair < PAIRS; pair++) begin
             weight_pair[slice][bank][vector][pair] = '0;
             weight_known[slice][bank][vector][pair] = 1'b0;
+            weight_load[slice][bank][vector][pair] = 0;
           end
         end
       end
@@ -2234,6 +2402,7 @@ module merino_mac_tb;
     load_bank = 1'b0;
     load_ready = 0;
     load_start = 0;
+    load_count = 0;
     for (int bank = 0; bank < 2; bank++) begin
       bank_loaded[bank] = 1'b0;
       bank_ready[bank] = 0;
@@ -2267,7 +2436,7 @@ module merino_mac_tb;
 
     // the block starts in reset, and what it shows before judge_from is not read
     core_resets.delete();
-    core_resets.push_back('{asserted: 1, released: NEVER, cut_low: 0, cut_high: 0});
+    core_resets.push_back('{asserted: 1, released: NEVER, cut_low: 0, cut_high: 0, held: 32'h0});
     changes.delete();
     change_settled = 0;
     apb_ctrl = 32'h0;
@@ -2329,6 +2498,11 @@ module merino_mac_tb;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
+    if (trace) begin
+      foreach (changes[index])
+        $display("trace: CTRL %02h reached the core between edges %0d and %0d", changes[index].value,
+                 changes[index].low, changes[index].high);
+    end
     if (checked_sums < 20 || checked_results < 10)
       fail($sformatf("only %0d sums and %0d results were checked", checked_sums, checked_results));
     $display("checked %0d sums, %0d results and %0d register accesses in %0d cycles", checked_sums,

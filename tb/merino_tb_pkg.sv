@@ -31,6 +31,16 @@ package merino_tb_pkg;
   localparam int CUT_BEFORE = 16;
   localparam int CUT_AFTER = 64;
 
+  // the weight depth that the interface fixes
+  localparam int DEPTH = 8;
+
+  // vectors of the special test that hold the sweeps' weights: bank 0 vector 5
+  // is free of specials, and the vectors after it and those of bank 1 hold
+  // one special weight each
+  localparam int CLEAN_VECTOR = 5;
+  localparam logic [7:0] SWEEP_WEIGHT = 8'h78;
+  localparam logic [7:0] SWEEP_SMALL = 8'h01;
+
   localparam int RING = 128;
   localparam longint NEVER = 64'h0000_1000_0000_0000;
   localparam int SLICE_BEATS = PAIRS * WEIGHT_DEPTH;
@@ -40,7 +50,7 @@ package merino_tb_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_ERROR = 12'h008;
   localparam logic [11:0] ADDR_ID = 12'h00C;
-  localparam logic [31:0] ID_VALUE = {16'h4D41, 8'(SLICES), 8'(WEIGHT_DEPTH)};
+  localparam logic [31:0] ID_VALUE = 32'h4D41_1008;
   localparam logic [31:0] CTRL_BITS = 32'h0000_0033;
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_CASC_EN = 32'h0000_0002;
@@ -86,7 +96,10 @@ package merino_tb_pkg;
     DIRECTED_EMPTY,
     DIRECTED_CASE,
     DIRECTED_READBACK,
-    DIRECTED_TAGGED
+    DIRECTED_TAGGED,
+    DIRECTED_SPECIAL_OPERAND,
+    DIRECTED_SPECIAL_WEIGHT,
+    DIRECTED_LEAD
   } directed_kind_t;
 
   // a wavefront that the generator builds when its turn comes
@@ -113,6 +126,7 @@ package merino_tb_pkg;
     int vector;
     int pair;
     logic [15:0] data;
+    int load;
   } write_t;
 
   typedef struct packed {
@@ -126,6 +140,7 @@ package merino_tb_pkg;
     longint released;
     longint cut_low;
     longint cut_high;
+    logic [31:0] held;
   } core_reset_t;
 
   typedef struct packed {
