@@ -85,7 +85,7 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
      - A cascade input that is not valid is taken as +0. Cascade valid
        bits are reset and never gated.
      - bench runs ``cascade`` and ``sparse``, and the four-state reset
-       simulation
+       simulation (``make fourstate``)
    * - R8
      - One clock gate per bank vector fails with writes of one element
        pair, because each of the five writes clocks all 80 bits, so four
@@ -120,7 +120,8 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
      - medium
      - C1 computes only the exponent difference and swap, C2 aligns and
        adds with leading-zero anticipation, C3 normalizes and rounds.
-     - placed timing of the tile with the entry budget on ``casc_in_*``
+     - timing of the tile with the entry budget on ``casc_in_*``, at
+       placement (r02) and in the tile's sign-off (r12)
    * - R12
      - D was to be fixed against the synthesized count, but the 313,000
        target is placed cells. Port buffers, hold buffers, the tree and
@@ -138,5 +139,8 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
      - Trunk 330 ps and tile tree 250 ps at SS with OCV, each checked at
        its level, with LVT clock cells and abutted tiles for a shorter
        trunk.
-     - the insertion-delay script at each level and flat, which needs the
-       clock trees (not yet built)
+     - ``make clock-insertion`` at each level and flat on the final
+       layouts (r26): tile tree 168 ps, trunk at the tile pins 191 ps,
+       355 ps at every flip-flop and 27 ps of skew; the control region's
+       flip-flops exceed the trunk's share by design and are listed in
+       ``signoff/pending``
