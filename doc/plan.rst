@@ -246,3 +246,13 @@ Leakage
 
 At most 28% of all cells, counted over both levels, are SLVT, for the
 device's leakage budget.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that records this section. The west edge
+pin order of the Interface chapter is frozen with it, and so are the
+outlines: the tile is 66.096 x 45.360 um (168 rows of 0.27 um) and the
+block 68.688 x 743.040 um. From here on an RTL change needs a reason from
+a report, a review finding or a failing test, and is made as an ECO on the
+frozen design.

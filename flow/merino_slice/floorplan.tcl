@@ -32,6 +32,8 @@ foreach height [list [expr {floor($steps) * $height_step}] [expr {ceil($steps) *
   }
 }
 lassign $best miss width height
+puts [format "derived outline %.3f x %.3f um" $width $height]
+lassign $frozen_outline width height
 set rows [expr {round($height / 0.27)}]
 
 puts [format "cells %.1f um2, scan swap %.1f um2, expected after repair %.1f um2" $cell_area $scan_area $final_area]

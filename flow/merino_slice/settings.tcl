@@ -7,6 +7,9 @@ set aspect_ratio 1.4
 set placement_growth 0.02
 set tree_hold_growth 0.04
 set height_step 2.16
+
+# the outline frozen at RTL freeze, in um; the derivation above is still printed beside it
+set frozen_outline {66.096 45.360}
 set width_step 0.432
 set pin_layer_west M4
 set pin_layer_edge M5
