@@ -85,6 +85,11 @@ check-design:
 	signoff run signoff/merino_mac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
+# the whole sign-off: both levels rebuilt to GDS and signed off, then the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift slvt-share fourstate check-floorplan
+
 # the reference model against its exact cross-check
 model-check:
 	python3 tests/model/run_check.py
