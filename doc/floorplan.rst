@@ -153,10 +153,11 @@ Block outline
 The block is 60.048 x 708.480 with 2,624 rows. The strip is 2.592 wide, six
 steps of 0.432 um. It holds the port buffers and will carry the clock
 trunk. The low channel holds the cascade entry gate and the turn of the
-control chains. Rows are cut around the tiles with no margin across and one
-row above and below, since the tiles' rails and straps reach 0.023 um past
-their outline and a full-width rail there would lie on a tile's
-obstruction.
+control chains. Rows are cut around the tiles with one site (0.054 um)
+across and one row above and below. The tiles' rails and straps reach
+0.023 um past their outline, so a full-width rail there would lie on a
+tile's obstruction, and a cell in the last site beside a tile would touch
+it with its M1 rail.
 
 The control region is as tall as the larger of two needs, rounded up to a
 step of 2.16 um. Its cells, grown by 8% for the scan swap and placement,
@@ -229,14 +230,22 @@ block's edges keep clear of them as they do in the tile. Via stacks join
 M5 to M8 over the tiles and elsewhere, and M8 to M9. The stacks from M5 to
 M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of
 0.114 um, since the grid generator's default via arrays break the cut
-spacing rules there.
+spacing rules there. Each stack from M5 to M8 holds six rows of cuts in
+the middle of its M8 strap rather than an array across the strap's full
+width. A full array leaves M6 pads 1.54 um tall, where M6 may be 0.64 um,
+and V7 cuts beyond the ends of their M7 pad. The six rows give pads of
+0.444 um on M6 and M7.
 
 Tile views in the block
 -----------------------
 
-The tile enters the block as a macro. Its abstract closes every layer that
-the tile uses over the whole tile, so that the block routes across a tile
-on M6 and M7 only. Its timing models at the slow, typical and fast corners
+The tile enters the block as a macro. Its abstract holds the tile's own
+shapes within 0.5 um of the tile's edges and closes every layer that the
+tile uses over the rest, so that the block routes across a tile on M6 and
+M7 only. The open band lets the router reach the chain and cascade pins on
+the north and south edges on M5 itself. An abstract closed up to the edge
+left it only stacks of V5 and V6 between pins 0.096 um apart, which broke
+the M6 and V6 spacing rules. Its timing models at the slow, typical and fast corners
 are written from the routed tile with extracted parasitics, one corner a
 session, with the constraints that leave out the input drivers, since a
 model would otherwise count the clock port's driver into every arc. Every

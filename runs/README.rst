@@ -129,3 +129,23 @@ level in um2, macros excluded.
      - 391 router markers, 699 in four rules
      - 523
      - ``r24_block_signoff.rst``
+   * - r25
+     - block, D = 8
+     - whole sign-off, passed
+     - +56.0
+     - 0
+     - +10.4
+     - 0
+     - 0 judged markers
+     - 520
+     - ``r25_block_edges_and_grid.rst``
+   * - r26
+     - both levels, flat
+     - own checks on the final layouts
+     - +46.0 (flat, SS)
+     - 0
+     - +6.4 (flat, FF)
+     - 0
+     - not run
+     - 200,826 cells
+     - ``r26_own_checks.rst``

@@ -56,3 +56,45 @@ listed in ``signoff/pending``.
 Hold inside the tile reads 6.4 ps flat at FF, against 12.4 ps in the
 tile's own sign-off, which is the 4 to 6 ps that timing across the
 hierarchy is known to lose.
+
+Rerun on the layouts of r25
+---------------------------
+
+After the block's grid and the tile's abstract changed (r25), the checks
+were run again on the new final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - r24 layouts
+     - r25 layouts
+   * - flat setup at SS
+     - 0 or more
+     - +46.0 ps
+     - +46.0 ps
+   * - flat hold at SS and FF
+     - 0 or more
+     - +36.1 ps, +6.4 ps
+     - +29.1 ps, +8.5 ps
+   * - trunk at the tile pins
+     - 330 ps
+     - 190.9 ps
+     - 193.8 ps
+   * - control region's flip-flops on ``clk``
+     - 330 ps (trunk)
+     - 355.4 ps, fails
+     - 348.5 ps, fails
+   * - insertion at every flip-flop, flat
+     - 595 ps
+     - 355.4 ps
+     - 352.4 ps
+   * - skew, flat
+     - 100 ps
+     - 27.4 ps
+     - 20.5 ps
+   * - scan shift, SLVT share
+     - every chain, 28%
+     - 66 chains, 8.9%
+     - 66 chains, 8.9% of 200,800 cells

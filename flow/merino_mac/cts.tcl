@@ -18,31 +18,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the strip's rows beside the tiles and at their corners end one site short
-# of them, since a cell's M1 rail that touches a tile's obstruction counts as
-# a short
-set tile_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend tile_boxes [$inst getBBox]
-  }
-}
-set trimmed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach tile $tile_boxes {
-    if {[$box xMax] != [$tile xMin] || [$box yMax] < [$tile yMin] || [$box yMin] > [$tile yMax]} {
-      continue
-    }
-    lassign [$row getOrigin] x y
-    odb::dbRow_create $block [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] [expr {[$row getSiteCount] - 1}] [$row getSpacing]
-    odb::dbRow_destroy $row
-    incr trimmed
-    break
-  }
-}
-puts "trimmed $trimmed rows beside the tiles"
-
 # clk sinks: one pin on each tile, the low channel and the control region
 set tiles {}
 set channel_sinks {}

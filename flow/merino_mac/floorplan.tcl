@@ -66,7 +66,9 @@ foreach tile $tiles {
   $inst setOrigin [expr {round($strip_width * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
-cut_rows -halo_width_x 0 -halo_width_y 0.27
+# rows end one site short of the tiles, since a cell's M1 rail that touches a
+# tile's obstruction counts as a short
+cut_rows -halo_width_x 0.054 -halo_width_y 0.27
 
 # taps by script: the rows of the strip are too short for the stock insertion
 set tap [$db findMaster $tap_master]

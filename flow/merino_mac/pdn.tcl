@@ -48,12 +48,12 @@ add_pdn_stripe -grid block -layer M8 -width $upper_strap_width -spacing $upper_s
 add_pdn_stripe -grid block -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M5 straps join the M8 straps through via stacks
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells merino_slice -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 pdngen
 
 check_power_grid -net VDD -floorplanning

@@ -16,6 +16,11 @@ set upper_strap_spacing 1.0
 set m8_pitch 10.8
 set m9_pitch 21.6
 
+# the stacks from M5 to M8 hold a few rows of cuts under each M8 strap, since
+# a full array leaves M6 pads 1.54 um tall where M6 may be 0.64 um, and V7
+# cuts past the ends of their M7 pad
+set stack_rows 6
+
 # placement
 set routing_layers M2-M7
 set place_density 0.60

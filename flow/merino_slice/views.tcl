@@ -10,10 +10,11 @@ foreach file [corner_libraries $corner] {
 }
 read_db $::env(INPUT_DB)
 
-# abstract: every layer that the tile uses is closed over its whole area, so
-# that the block routes across it on M6 and M7 only
+# abstract: the tile's own shapes within 0.5 um of its edges, and every layer
+# that the tile uses closed over the rest. Closing a layer up to the edge would
+# leave the block only V5 and V6 stacks to reach the edge pins, 0.096 um apart.
 if {[info exists ::env(OUTPUT_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+  write_abstract_lef -edge_detail 0.5 $::env(OUTPUT_LEF)
 }
 
 # timing from the constraints without input drivers, since the model would
