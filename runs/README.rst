@@ -149,3 +149,13 @@ level in um2, macros excluded.
      - not run
      - 200,826 cells
      - ``r26_own_checks.rst``
+   * - r27
+     - both levels
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r27_mutants.rst``

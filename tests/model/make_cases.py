@@ -159,6 +159,12 @@ DIRECTED = [
     Case("INT8 largest positive in every lane", INT8, every_lane(0x7F), every_lane(0x7F)),
 ]
 
+# an E5M2 infinity among the weights, in each lane that the list above leaves out
+DIRECTED += [
+    Case(f"E5M2 infinity weight in lane {lane}", E5M2, {lane: 0x3C}, {lane: 0x7C})
+    for lane in (0, 1, 2, 3, 4, 6, 8, 9)
+]
+
 
 def check_chapter(cases):
     """Compare each worked case with the word the chapter gives."""
