@@ -87,12 +87,15 @@ There are 66 scan chains: four a tile on ``scan_in[4k]`` to
 ``scan_in[4k+3]`` beside tile ``k``, chain 64 on ``clk`` and chain 65 on
 ``apb_pclk`` in the control region. ``scan_en`` shifts them all and opens
 every clock gate. Shift runs at 100 MHz on both clocks. The chains are
-stitched in the layout and are not yet present in the current database.
+stitched in the layout, each tile's chains hold 546 flip-flops, and chain
+64 holds 422 and chain 65 holds 63.
 
 Hand-off views
 --------------
 
 The hand-off is the GDS, the LEF abstract, Liberty models at SS, TT and
 FF, the netlist, the parasitics and the SDC of each mode, built by the
-Makefile. Until the block is routed, only the placed databases and the
-tile's placed abstract and timing views exist, and they are estimates.
+Makefile. Today the routed block, its GDS and netlist, and the tile's
+abstract and timing views exist. The block's own abstract and timing
+views, its parasitics and the SDC of each mode are not yet written as a
+hand-off set.
