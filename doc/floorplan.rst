@@ -48,11 +48,11 @@ one whose width gives the aspect closer to 1.4 is taken.
      - rule
      - value for the present netlist
    * - netlist cell area
-     - synthesis, 9,842 cells with 1,467 flip-flops
-     - 1371.9 um2
+     - synthesis, 10,776 cells with 2,184 flip-flops
+     - 1622.3 um2
    * - scan swap
      - each flip-flop's scan twin less its own area
-     - +106.9 um2
+     - +159.2 um2
    * - placement
      - buffering and sizing in placement, measured +1.6%
      - +2%
@@ -61,17 +61,18 @@ one whose width gives the aspect closer to 1.4 is taken.
      - +4%
    * - expected final cell area
      -
-     - 1568.7 um2
+     - 1889.9 um2
    * - core at 63%
      -
-     - 2490 um2
+     - 3000 um2
    * - outline
-     - 1,064 sites by 160 rows
-     - 57.456 x 43.200, aspect 1.33
+     - 1,224 sites by 168 rows
+     - 66.096 x 45.360, aspect 1.457
 
 The row count is even, so the tile starts and ends on a VSS rail and the
 rails of neighbouring tiles meet like to like. The core fills the die, with
-no margin, so that tiles abut.
+no margin, so that tiles abut. Since RTL freeze the tile takes the frozen
+outline of 66.096 x 45.360 um, and the derivation is printed beside it.
 
 Taps are placed by the platform's tap cell step, with TAPCELL_ASAP7_75t_L
 as tap and end cap and a distance of 25 um.
@@ -135,22 +136,22 @@ Block outline
      - rows
    * - west strip
      - 0 to 2.592
-     - 0 to 708.480
-     - 2,624 short rows
+     - 0 to 743.040
+     - 2,752 short rows
    * - low channel
-     - 0 to 60.048
+     - 0 to 68.688
      - 0 to 2.160
      - 8, the top one only in the strip
    * - tile k (0 to 15)
-     - 2.592 to 60.048
-     - 2.160 + 43.2 k
+     - 2.592 to 68.688
+     - 2.160 + 45.36 k
      - none, the tile's own
    * - control region
-     - 0 to 60.048
-     - 693.360 to 708.480
+     - 0 to 68.688
+     - 727.920 to 743.040
      - 56, the lowest one only in the strip
 
-The block is 60.048 x 708.480 with 2,624 rows. The strip is 2.592 wide, six
+The block is 68.688 x 743.040 with 2,752 rows. The strip is 2.592 wide, six
 steps of 0.432 um. It holds the port buffers and will carry the clock
 trunk. The low channel holds the cascade entry gate and the turn of the
 control chains. Rows are cut around the tiles with one site (0.054 um)
@@ -285,22 +286,23 @@ that they take. Both are measured at placement.
      - worst slack at SS
      - total negative slack
    * - tile
-     - 57.456 x 43.200
-     - 160
-     - 61.1%
-     - +14.6 ps
+     - 66.096 x 45.360
+     - 168
+     - 60.9%
+     - +25.9 ps
      - 0
    * - block
-     - 60.048 x 708.480
-     - 2,624
+     - 68.688 x 743.040
+     - 2,752
      - 58.4%
-     - +52.0 ps
+     - +35.5 ps
      - 0
 
-Slacks are with ideal clocks, before the clock tree. The tile reaches
-about 63% once the tree and hold repair are added. The block reaches 58%
-at placement, and will rise by about two points with the tiles' tree and
-hold repair.
+Slacks are with ideal clocks, before the clock tree. After the back end
+the tile stands at 64.6% and the block at 61.3% over both levels, because
+hold repair added about 740 buffers a tile, mostly on scan links, and every
+tile port got a buffer. The block's figure is 3.3 points over its 58% and
+is listed as open.
 
 Floorplan check
 ---------------
