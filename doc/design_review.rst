@@ -144,3 +144,21 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
        355 ps at every flip-flop and 27 ps of skew; the control region's
        flip-flops exceed the trunk's share by design and are listed in
        ``signoff/pending``
+   * - R14
+     - Two stacked blocks run one dot product with a vector every cycle,
+       and one write clears the upper block's ``ENABLE`` and ``CASC_EN``
+       (or ``apb_presetn`` clears them). Slice 0 drops operands from
+       edge r, but the entry forced ``casc_in_valid`` low from r as well,
+       which is the cascade input of the wavefronts sampled from r - 7.
+       Seven results lacked the whole lower block and set no flag. The
+       release of a core reset gave the mirror case, seven results that
+       held the lower block's sum alone.
+     - high
+     - The entry delays ``CASC_EN`` and the reset by seven cycles, the
+       distance from S0 to C1, so a wavefront is added to its cascade
+       input whole or dropped whole. ``ENABLE`` drops operands at S0 only
+       and lets the cascade pass.
+     - bench runs ``cascade`` (both bits cleared and set in one write
+       under traffic), ``core_reset``, ``apb_reset`` and ``disable``, in
+       which every result must be a whole wavefront or absent; the same
+       runs fail on the former entry (r28)

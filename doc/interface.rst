@@ -338,8 +338,15 @@ later than five ``apb_pclk`` periods plus five ``clk`` periods after the
 write completes. Where the copy changes at edge c, slice ``k`` applies
 its ``ENABLE`` and ``FORMAT`` to the operands sampled at edge c + 19 + 3k
 and later, so every wavefront is computed wholly with one value of each.
-``CASC_EN`` applies to the cascade input sampled at edge c + 19 and
-later.
+``CASC_EN`` applies to the cascade input sampled at edge c + 26 and
+later, which is the cascade input of the first wavefront whose slice 0
+operands are sampled at c + 19. Every wavefront is therefore added to its
+cascade input either whole or not at all, also where one write changes
+``ENABLE`` and ``CASC_EN`` together. ``ENABLE`` acts on the slices'
+operands only, so a block with ``ENABLE`` clear and ``CASC_EN`` set passes
+its cascade input on with +0 added by every slice. A block that clears
+both bits in one write drops every wavefront from c + 19 on and emits no
+sum that lacks the blocks below it.
 
 The error flags are sticky in the core domain and read through
 synchronizers, so an event is seen by a read that starts three
@@ -374,9 +381,11 @@ five ``clk`` periods after edge 2, and applies to whole wavefronts from
 then on, as any other write does.
 
 A slice in reset clears all its valid bits and takes neither operands nor
-its cascade input. Slice 0 leaves reset at the same edge for both, so for
-the seven wavefronts whose operands came just before that edge the block
-adds zero and forwards the cascade input alone.
+its cascade input. The block entry takes the cascade input again seven
+edges after slice 0 leaves reset, for the first wavefront whose operands
+slice 0 takes. The wavefronts whose operands came during the reset are
+thus dropped with their cascade inputs, and no result carries the cascade
+input alone.
 
 Count edge 0 as the first rising edge of ``clk`` that samples ``rst_n``
 high. With ``apb_presetn`` high and ``apb_pclk`` running for at least eight
@@ -392,7 +401,7 @@ periods before that edge:
    * - operands of slice k
      - those sampled at edge 21 + 3k
    * - cascade input
-     - the one sampled at edge 21, with ``CASC_EN`` set
+     - the one sampled at edge 28, with ``CASC_EN`` set
 
 APB reset (``apb_presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

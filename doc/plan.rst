@@ -254,5 +254,18 @@ The RTL is frozen at the commit that records this section. The west edge
 pin order of the Interface chapter is frozen with it, and so are the
 outlines: the tile is 66.096 x 45.360 um (168 rows of 0.27 um) and the
 block 68.688 x 743.040 um. From here on an RTL change needs a reason from
-a report, a review finding or a failing test, and is made as an ECO on the
-frozen design.
+a report, a review finding or a failing test, and is listed below with the
+levels that it rebuilds. A change that is asked for as an ECO is made as
+an ECO on the frozen design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - rebuilt
+   * - The block entry delays ``CASC_EN`` and the core reset by seven
+       cycles before they gate the cascade input (``merino_entry``).
+     - review finding R14
+     - the block level from synthesis; the tile is unchanged and keeps
+       its layout and sign-off

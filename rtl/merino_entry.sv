@@ -23,7 +23,11 @@ module merino_entry (
   output logic [1:0]  up_out_format
 );
 
+  // the cascade input of a wavefront reaches tile 0 seven edges after its operands
+  localparam int JOIN_DELAY = 7;
+
   logic casc_en;
+  logic join_enable [JOIN_DELAY];
 
   // chain turn
   always_ff @(posedge clk) begin
@@ -33,8 +37,18 @@ module merino_entry (
     casc_en <= down_in_casc_en;
   end
 
+  // CASC_EN and the reset are delayed to the cascade input of the wavefront that tile 0
+  // samples with them, so that a change or a reset release never joins a wavefront's
+  // cascade sum to only part of its slices
+  always_ff @(posedge clk) begin
+    join_enable[0] <= casc_en & ~up_out_rst;
+    for (int i = 1; i < JOIN_DELAY; i++) begin
+      join_enable[i] <= join_enable[i-1];
+    end
+  end
+
   // cascade entry: the input is not registered here, tile 0 takes it in C1
-  assign casc_out_valid = casc_in_valid & casc_en;
+  assign casc_out_valid = casc_in_valid & join_enable[JOIN_DELAY-1];
   assign casc_out_first = casc_in_first;
   assign casc_out_tag = casc_in_tag;
   assign casc_out_data = casc_in_data;

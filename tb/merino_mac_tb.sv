@@ -805,8 +805,7 @@ module merino_mac_tb;
 
   // expected cascade output
 
-  // the cut between whole and dropped wavefronts of a core reset, and the
-  // wavefronts that carry only the cascade input after it
+  // the cut between whole and dropped wavefronts of a core reset
   function automatic void wave_modes(input longint wave_index, output wave_mode_t mode, output int open_reset);
     wave_mode_t reset_mode;
 
@@ -817,9 +816,7 @@ module merino_mac_tb;
         continue;
       if (wave_index >= core_resets[index].released + FIRST_OPERAND_WAVE)
         continue;
-      if (wave_index >= core_resets[index].released + FIRST_CASCADE_WAVE) begin
-        reset_mode = MODE_CASCADE_ONLY;
-      end else if (wave_index >= core_resets[index].cut_high) begin
+      if (wave_index >= core_resets[index].cut_high) begin
         reset_mode = MODE_ABSENT;
       end else if (wave_index < core_resets[index].cut_low) begin
         reset_mode = MODE_WHOLE;
@@ -1886,8 +1883,8 @@ module merino_mac_tb;
     write_ctrl(CTRL_ENABLE | CTRL_CASC_EN | 32'h30);
     wait_edges(100);
 
-    // ENABLE and CASC_EN change in one write, so for seven wavefronts the
-    // cascade input follows the new value and the operands the old one
+    // ENABLE and CASC_EN change in one write, so every wavefront must be
+    // added to its cascade input whole or be dropped whole
     write_ctrl(32'h30);
     wait_edges(80);
     write_ctrl(CTRL_ENABLE | CTRL_CASC_EN | 32'h30);

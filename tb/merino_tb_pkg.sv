@@ -13,16 +13,15 @@ package merino_tb_pkg;
   localparam int ENTRY_GAP = 4;
 
   // a copy of CTRL that changes at edge c reaches wavefront c + 19, and its
-  // CASC_EN reaches the cascade input sampled at c + 19, which is wavefront c + 12
+  // CASC_EN reaches the cascade input of the same wavefront, sampled at c + 26
   localparam int CONTROL_DELAY = 19;
-  localparam int CASC_EN_DELAY = CONTROL_DELAY - CASC_IN_DELAY;
+  localparam int CASC_EN_DELAY = CONTROL_DELAY;
 
   // a beat taken at edge p is seen by slice k from edge p + 17 - k
   localparam int WEIGHT_DELAY = 17;
 
   // edges after the first edge that samples rst_n high
   localparam int FIRST_BEAT = 3;
-  localparam int FIRST_CASCADE_WAVE = 14;
   localparam int FIRST_OPERAND_WAVE = 21;
 
   // the release path is 21 edges, so a wavefront sampled 64 edges after the
@@ -61,7 +60,6 @@ package merino_tb_pkg;
 
   typedef enum int {
     MODE_WHOLE,
-    MODE_CASCADE_ONLY,
     MODE_ABSENT
   } wave_mode_t;
 
