@@ -28,6 +28,7 @@ proc check_congestion {report} {
   }
 }
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 file delete -force $reports/route_congestion.rpt $reports/route_congestion_repaired.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 check_congestion $reports/route_congestion.rpt

@@ -49,6 +49,12 @@ set hold_margin 10
 # routing
 set route_threads 4
 set routing_adjustment 0.3
+
+# M6 and M7 carry under 2% of the signal wire, but the grid's via stacks cut
+# their tracks along every M8 strap, which the router already counts, so the
+# usual headroom there is halved
+set upper_layers M6-M7
+set upper_adjustment 0.15
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
