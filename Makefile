@@ -23,6 +23,8 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 
 # the layout's targets; it may set EARLY_<level> to a placed DEF and add prerequisites to check
 -include flow/layout.mk
+-include flow/handoff.mk
+-include flow/stack.mk
 
 # the project's own checks of the targets that sign-off does not measure
 -include scripts/checks.mk

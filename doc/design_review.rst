@@ -162,3 +162,15 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
        under traffic), ``core_reset``, ``apb_reset`` and ``disable``, in
        which every result must be a whole wavefront or absent; the same
        runs fail on the former entry (r28)
+   * - R15
+     - No rule fixed the block's height. With an odd number of rows the
+       block's top rail is VDD, and the next block abuts it in the same
+       orientation with its VSS rail. One block alone passes DRC, LVS and
+       the grid checks, and the short appears in fabric integration.
+     - high
+     - The block and the tile are an even number of rows tall and a whole
+       number of tracks on every horizontal layer (the block 2,752 rows).
+       The two-block stack checks that the supplies meet like to like at
+       the seam and that the seam is DRC clean.
+     - the floorplan check in CI (heights), and ``make stack-seam`` on
+       the routed block (r28)

@@ -166,7 +166,7 @@ need 8.1 um at the tile's density of 63%. Its 142 pins, two M4 tracks each,
 need 13.6 um, so the region is 15.12 um tall.
 
 The sixteen tiles are found by the pattern of their instance names and
-placed at ``y = 2.16 + 43.2 k`` for tile k, all in R0, so that the cascade
+placed at ``y = 2.16 + 45.36 k`` for tile k, all in R0, so that the cascade
 and chain pins of each tile meet those of the next.
 
 Taps in the block are placed by script, one at the west end of every strip
@@ -333,3 +333,51 @@ figure, and on any of these misses.
        pins beside each tile and beside the control region in the frozen
        order on M4, ``clk`` at mid-height with ``scan_en`` and ``rst_n``
        below it, the cascade pins at the tiles' x
+   * - both
+     - an even number of rows in the height, and a whole number of tracks
+       of every horizontal routing layer, in pitch and in each track
+       pattern's step
+
+Block height and the stack seam
+-------------------------------
+
+Blocks stand in one fabric column, each in R0 on the north edge of the one
+below, since only then do the cascade pins meet. A block starts on a VSS
+rail, and its top rail is VSS only after an even number of rows. A block
+with an odd number of rows passes its own DRC, LVS and grid checks, and
+its top VDD rail would short to the next block's VSS rail only once the
+fabric is assembled. The height of each level is therefore an even number
+of 0.27 um rows and a whole number of steps of every track pattern on its
+horizontal routing layers, so that a copy above continues the rails and
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rows
+     - M2 tracks
+     - M4 tracks
+     - M6 tracks
+   * - tile
+     - 168
+     - 1,260
+     - 945
+     -
+   * - block
+     - 2,752
+     - 20,640
+     - 15,480
+     - 11,610
+
+``make stack-seam`` places the routed block twice, the second copy at
+y = 743.040 um in the same orientation, and checks the full width and
+2.16 um on each side of the seam. Net names come from the routed DEF,
+because the GDS labels only the block pins and the cells' rails. Each piece
+of metal or via of the lower copy that touches the seam may meet only
+pieces of the same net in the upper copy, which is the same supply or the
+partner of a cascade pin. The platform's DRC deck then runs on the window
+of the stack and on the same window of each copy alone, and a marker that
+only the stack has is a failure. M8 carries power only and is outside the
+track rule. The abstract's M9 straps reach 9 nm past the north and south
+edges, so in a stack they overlap their partners on the same net.

@@ -193,6 +193,45 @@ foreach net {VDD VSS} {
 }
 set top_routing [lindex [split $routing_layers -] 1]
 
+# height against rows and tracks
+# A copy abutted on the north edge in the same orientation meets this
+# level's top rail and top tracks, so the height must be an even number of
+# rows and a whole number of steps of every horizontal track pattern.
+set die_height [$die dy]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_count [expr {double($die_height) / $site_height}]
+result [expr {$die_height % $site_height == 0 && ($die_height / $site_height) % 2 == 0}] [format "height %.3f um is %g rows of %.3f um, an even number, so the top rail is the bottom rail's net" $height $row_count [microns $site_height]]
+
+set tech [[ord::get_db] getTech]
+lassign [lmap name [split $routing_layers -] {[$tech findLayer $name] getRoutingLevel}] lowest highest
+set horizontal 0
+foreach layer [$tech getLayers] {
+  set level_number [$layer getRoutingLevel]
+  if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL" || $level_number < $lowest || $level_number > $highest} {
+    continue
+  }
+  incr horizontal
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    result 0 "[$layer getName] has no track grid"
+    continue
+  }
+  set pitch [$layer getPitchY]
+  set origins {}
+  set steps {}
+  set broken {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lassign [$grid getGridPatternY $index] origin count step
+    lappend origins [format "%.3f" [microns $origin]]
+    lappend steps [format "%.3f" [microns $step]]
+    if {$step <= 0 || $die_height % $step != 0} {
+      lappend broken [format "%.3f" [microns $step]]
+    }
+  }
+  result [expr {$pitch > 0 && $die_height % $pitch == 0 && [llength $origins] > 0 && [llength $broken] == 0}] [format "%s: height is %g tracks of %.3f um, and the grid from %s um in steps of %s um continues into a copy above%s" [$layer getName] [expr {$pitch > 0 ? double($die_height) / $pitch : 0}] [microns $pitch] [join $origins ", "] [join [lsort -unique $steps] ", "] [expr {[llength $broken] ? " (the height is not a whole number of steps of [join [lsort -unique $broken] {, }] um)" : ""}]]
+}
+result [expr {$horizontal > 0}] "$horizontal horizontal routing layers in $routing_layers"
+
 if {$level eq "merino_slice"} {
 
   # outline and rows
