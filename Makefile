@@ -88,9 +88,11 @@ check-design:
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
 # the whole sign-off: both levels rebuilt to GDS and signed off, then the project's own checks
+# and the hand-off set with its model check and the two-block stack
 .PHONY: signoff
 signoff:
-	scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift slvt-share fourstate check-floorplan
+	scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift slvt-share fourstate check-floorplan \
+	  handoff check-models stack-timing stack-seam
 
 # the reference model against its exact cross-check
 model-check:

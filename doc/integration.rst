@@ -95,9 +95,46 @@ stitched in the layout, each tile's chains hold 546 flip-flops, and chain
 Hand-off views
 --------------
 
-The hand-off is the GDS, the LEF abstract, Liberty models at SS, TT and
-FF, the netlist, the parasitics and the SDC of each mode, built by the
-Makefile. Today the routed block, its GDS and netlist, and the tile's
-abstract and timing views exist. The block's own abstract and timing
-views, its parasitics and the SDC of each mode are not yet written as a
-hand-off set.
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the
+routed block and tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``merino_mac.gds``
+     - the block's layout with the tiles' and the cells' layouts merged
+   * - ``merino_mac.lef``
+     - the abstract, with the block's own shapes within 0.5 um of its
+       edges and each used layer closed over the rest
+   * - ``merino_mac_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, each written in a session with only
+       its own corner loaded
+   * - ``merino_mac.v``, ``merino_slice.v``
+     - the routed netlists of the block level and of the tile
+   * - ``merino_mac.spef``, ``merino_slice.spef``
+     - extracted parasitics of both levels (the kit's extraction rules
+       have one corner)
+   * - ``merino_mac.func.sdc``, ``merino_mac.shift.sdc``
+     - the constraints of each mode, with the port budgets resolved
+       against the routed clock tree
+   * - ``merino_mac.pins.csv``
+     - every signal pin with its direction, edge, layer and position,
+       in order along each edge
+   * - ``merino_slice.lef`` and its three models
+     - the tile's views, which the block's netlist instantiates
+
+The models carry the clock insertion of the routed tree and no input
+driver. The asynchronous resets ``rst_n`` and ``apb_presetn`` appear in the
+models with a setup arc against their own clock, since a model cannot
+carry the block's ``set_max_delay -ignore_clock_latency`` on them.
+
+``make check-models`` times every port arc of the routed block and of each
+model under the same constraints, input slew and 5 fF load, one corner a
+session, and fails on a difference over 10 ps or 3% or on an arc that one
+side lacks. ``make stack-timing`` abuts two blocks on their abstracts,
+checks that every cascade pin meets its partner, and times the crossing at
+SS and FF on the models. ``make stack-seam`` checks the supplies and DRC
+at the seam of two stacked layouts (Floorplan, "Block height and the stack
+seam").

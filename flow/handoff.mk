@@ -1,0 +1,125 @@
+# hand-off views of the routed block, the model check against the layout, and the two-block stack
+
+ifndef PNR
+include tools/tools.mk
+endif
+PNR_RUN ?= $(PNR) -exit
+STAMP ?= sh scripts/stamp.sh
+MAC_DIR ?= build/merino_mac
+SLICE_DIR ?= build/merino_slice
+MAC_FLOW ?= flow/merino_mac
+FLOW_COMMON ?= flow/common.tcl
+
+# the routed levels that the views come from
+HANDOFF_MAC_DIR ?= $(MAC_DIR)
+HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
+HANDOFF_DIR ?= build/handoff
+STACK_DIR ?= build/stack
+
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+MAC_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_mac_$(corner).lib)
+SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_slice_$(corner).lib)
+MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode).sdc)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
+  merino_slice.v merino_slice.lef merino_slice.spef) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC)
+
+.PHONY: handoff check-models stack-timing
+
+handoff: $(HANDOFF_FILES)
+
+# models and abstract, one corner a session, with the netlist and the wires
+# from the slow session
+
+VIEWS_TCL := $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl $(MAC_FLOW)/views.tcl
+VIEWS_SDC := constraints/merino_mac.views.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc
+VIEWS_ENV := INPUT_DB=$(HANDOFF_MAC_DIR)/final.odb
+TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/merino_slice_$(corner).lib)
+
+$(HANDOFF_DIR)/views.stamp: $(HANDOFF_MAC_DIR)/final.odb $(TILE_LIBS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $< $(TILE_LIBS) $(VIEWS_TCL) $(VIEWS_SDC)
+
+$(HANDOFF_DIR)/merino_mac.lef $(HANDOFF_DIR)/merino_mac.v $(HANDOFF_DIR)/merino_mac.spef $(HANDOFF_DIR)/merino_mac_slow.lib &: $(HANDOFF_DIR)/views.stamp
+	$(call run_stage,$(MAC_FLOW)/views.tcl,$(HANDOFF_DIR)/logs/views_slow.log,$(VIEWS_ENV) CORNER=slow TILE_LIB=$(HANDOFF_SLICE_DIR)/merino_slice_slow.lib \
+	  SDC_FILE=constraints/merino_mac.views.sdc OUTPUT_LEF=$(HANDOFF_DIR)/merino_mac.lef OUTPUT_NETLIST=$(HANDOFF_DIR)/merino_mac.v \
+	  OUTPUT_SPEF=$(HANDOFF_DIR)/merino_mac.spef OUTPUT_LIB=$(HANDOFF_DIR)/merino_mac_slow.lib)
+
+$(HANDOFF_DIR)/merino_mac_typical.lib $(HANDOFF_DIR)/merino_mac_fast.lib: $(HANDOFF_DIR)/merino_mac_%.lib: $(HANDOFF_DIR)/views.stamp
+	$(call run_stage,$(MAC_FLOW)/views.tcl,$(HANDOFF_DIR)/logs/views_$*.log,$(VIEWS_ENV) CORNER=$* TILE_LIB=$(HANDOFF_SLICE_DIR)/merino_slice_$*.lib \
+	  SDC_FILE=constraints/merino_mac.views.sdc OUTPUT_LIB=$@)
+
+# constraints of each mode, with the port budgets resolved against the routed clock tree
+
+MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
+
+$(HANDOFF_DIR)/modes.stamp: $(HANDOFF_MAC_DIR)/final.odb $(HANDOFF_SLICE_DIR)/merino_slice_slow.lib FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $< $(HANDOFF_SLICE_DIR)/merino_slice_slow.lib $(VIEWS_TCL) $(MODES_SDC)
+
+$(MAC_MODE_SDC): $(HANDOFF_DIR)/merino_mac.%.sdc: $(HANDOFF_DIR)/modes.stamp
+	$(call run_stage,$(MAC_FLOW)/views.tcl,$(HANDOFF_DIR)/logs/sdc_$*.log,$(VIEWS_ENV) CORNER=slow TILE_LIB=$(HANDOFF_SLICE_DIR)/merino_slice_slow.lib \
+	  SDC_FILE=constraints/merino_mac.$*.sdc OUTPUT_SDC=$@)
+
+# wires of the tile, for flat timing of the two netlists
+
+$(HANDOFF_DIR)/slice_wires.stamp: $(HANDOFF_SLICE_DIR)/final.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl scripts/model_arcs.tcl
+
+$(HANDOFF_DIR)/merino_slice.spef: $(HANDOFF_DIR)/slice_wires.stamp
+	$(call run_stage,scripts/model_arcs.tcl,$(HANDOFF_DIR)/logs/slice_wires.log,ROUTED_DB=$(HANDOFF_SLICE_DIR)/final.odb OUTPUT_SPEF=$@)
+
+# layout, tile views and pin order
+
+$(HANDOFF_DIR)/merino_mac.gds: $(HANDOFF_MAC_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/merino_slice.v: $(HANDOFF_SLICE_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/merino_slice.lef $(SLICE_LIBS): $(HANDOFF_DIR)/%: $(HANDOFF_SLICE_DIR)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/merino_mac.pins.csv: $(HANDOFF_DIR)/merino_mac.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< merino_mac $@
+
+# each corner's model against the routed block with its tiles' netlists and
+# the same wires, under the same constraints, a session each
+
+MODEL_CHECK_DIR := $(HANDOFF_DIR)/check
+MODEL_CHECK_ENV := SDC_FILE=constraints/merino_mac.views.sdc DRIVERS_SDC=constraints/merino_drivers.sdc
+LAYOUT_ENV := BLOCK_NETLIST=$(HANDOFF_DIR)/merino_mac.v BLOCK_SPEF=$(HANDOFF_DIR)/merino_mac.spef \
+  TILE_NETLIST=$(HANDOFF_DIR)/merino_slice.v TILE_SPEF=$(HANDOFF_DIR)/merino_slice.spef
+
+check-models: $(MAC_LIBS) $(addprefix $(HANDOFF_DIR)/,merino_mac.v merino_mac.spef merino_slice.v merino_slice.spef)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(MODEL_CHECK_DIR)/layout_$$corner.arcs $(MODEL_CHECK_DIR)/model_$$corner.arcs; \
+	  env SIDE=layout CORNER=$$corner $(MODEL_CHECK_ENV) $(LAYOUT_ENV) OUTPUT=$(MODEL_CHECK_DIR)/layout_$$corner.arcs \
+	    $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/layout_$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(MODEL_CHECK_DIR)/layout_$$corner.log; status=1; }; \
+	  env SIDE=model CORNER=$$corner $(MODEL_CHECK_ENV) MODEL_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib OUTPUT=$(MODEL_CHECK_DIR)/model_$$corner.arcs \
+	    $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/model_$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(MODEL_CHECK_DIR)/model_$$corner.log; status=1; }; \
+	  python3 scripts/check_models.py $(MODEL_CHECK_DIR)/layout_$$corner.arcs $(MODEL_CHECK_DIR)/model_$$corner.arcs \
+	    $(HANDOFF_DIR)/merino_mac_$$corner.lib $(MODEL_CHECK_DIR)/$$corner.rpt > $(MODEL_CHECK_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|note)|^model check' $(MODEL_CHECK_DIR)/$$corner.log || { echo "FAIL  no verdict in $(MODEL_CHECK_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# two blocks stacked on their abstracts and models, at SS and FF, a session each
+
+stack-timing: $(HANDOFF_DIR)/merino_mac.lef $(HANDOFF_DIR)/merino_mac_slow.lib $(HANDOFF_DIR)/merino_mac_fast.lib
+	@mkdir -p $(STACK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  env CORNER=$$corner BLOCK_LEF=$(HANDOFF_DIR)/merino_mac.lef BLOCK_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib \
+	    REPORT=$(STACK_DIR)/$$corner OUTPUT_DEF=$(STACK_DIR)/merino_mac_stack.def \
+	    $(PNR_RUN) flow/stack/stack.tcl > $(STACK_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|Error)|^stack at' $(STACK_DIR)/$$corner.log || true; \
+	  grep -q '^stack at .*: passed' $(STACK_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
