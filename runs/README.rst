@@ -159,3 +159,13 @@ level in um2, macros excluded.
      -
      -
      - ``r27_mutants.rst``
+   * - r28
+     - block, D = 8, new entry
+     - whole sign-off of both levels, passed; hand-off, stack
+     - +47.4
+     - 0
+     - +11.0
+     - 0
+     - 0 judged markers
+     - 522
+     - ``r28_cascade_join.rst``

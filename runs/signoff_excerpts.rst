@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run.
+Written by scripts/signoff_summary.py from the report.json of each whole run of r28.
 
 merino_slice
 ------------
@@ -28,7 +28,7 @@ Verdict: PASS.
      - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 194 of 194 covered
    * - mutants
      - pass
-     - all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv
+     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv
    * - gatesim
      - pass
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
@@ -139,7 +139,7 @@ Verdict: PASS.
      - run/test=formats: BENCH PASS; run/test=special: BENCH PASS
    * - coverage
      - pass
-     - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 316 of 316 covered
+     - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 320 of 320 covered
    * - mutants
      - pass
      - all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside); control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
@@ -148,7 +148,7 @@ Verdict: PASS.
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
    * - size
      - pass
-     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1933 cells (at most 27000), buffers and ties aside; 18000 planned
+     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1958 cells (at most 27000), buffers and ties aside; 18000 planned
    * - equiv
      - pass
      - ports: the same port bits as the synthesised netlist; outputs: 106 of 106 outputs proved equal to the synthesised netlist
@@ -175,16 +175,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7417 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7438 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 17695 pins; total: 64.6 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 17760 pins; total: 64.6 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.78914 % (at most 1.2), 5.52 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.888 % (at most 1.2), 6.22 mV at g_slice[15].u_slice (35.612, 705.24)
+     - drop/VDD: 0.78943 % (at most 1.2), 5.53 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.88786 % (at most 1.2), 6.21 mV at g_slice[14].u_slice (35.612, 659.88)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -196,16 +196,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7356 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7356 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7378 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7378 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.05603 ns (at least 0), pl_first to u_ctrl.u_preload.slice[3]$_DFFE_PP_/D; output_setup/func/SS: 0.33554 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
+     - setup/func/SS: 0.047381 ns (at least 0), pl_first to u_ctrl.u_preload.slice[3]$_DFFE_PP_/D; output_setup/func/SS: 0.33973 ns (at least 0), g_slice[15].u_slice/scan_out[2] to scan_out[62]
    * - clocks
      - pass
-     - tree/func: 501 clock pins; port_skew/func/SS/clk: 0.0077084 ns (at most 0.05555), u_ctrl.u_preload.bank$_DFFE_PP_/CLK at 0.3242, mean 0.3165; 0 of 79 port registers over
+     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.013868 ns (at most 0.05555), u_ctrl.u_preload.wr_pair[0]$_DFF_P_/CLK at 0.3319, mean 0.318; 0 of 80 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1131 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04283_/Y 2.089 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1131 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04037_/Y 2.689 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -228,5 +228,5 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured

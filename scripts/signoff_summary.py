@@ -18,10 +18,10 @@ def excerpt(report_path):
     return lines + [""]
 
 
-if len(sys.argv) < 3:
-    sys.exit("usage: signoff_summary.py OUTPUT REPORT.json...")
+if len(sys.argv) < 4:
+    sys.exit("usage: signoff_summary.py OUTPUT RUN REPORT.json...")
 text = ["Sign-off excerpts", "=================", "",
-        "Written by scripts/signoff_summary.py from the report.json of each whole run.", ""]
-for path in sys.argv[2:]:
+        f"Written by scripts/signoff_summary.py from the report.json of each whole run of {sys.argv[2]}.", ""]
+for path in sys.argv[3:]:
     text += excerpt(path)
 Path(sys.argv[1]).write_text("\n".join(text))
