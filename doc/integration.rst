@@ -61,9 +61,9 @@ below, so that a dot product runs up the whole column of blocks. The
 cascade input of a block is taken at edge n + 7 for the wavefront whose
 slice 0 operands came at edge n. ``CTRL.CASC_EN`` must be set in every
 block that adds the block below, and cleared in a block that starts a new
-dot product. A block with ``ENABLE`` clear and ``CASC_EN`` set passes the sum from
-below on unchanged, and one write that clears both bits in traffic drops
-every wavefront whole from the edge at which it applies.
+dot product. A block with ``ENABLE`` clear and ``CASC_EN`` set passes the
+sum from below on unchanged, and one write that clears both bits in
+traffic drops every wavefront whole from the edge at which it applies.
 
 Reset and bring-up
 ------------------

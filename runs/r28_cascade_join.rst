@@ -157,3 +157,15 @@ Not checked: the model check compares the models with the same extraction
 that wrote them, at one input slew and one load, and the two resets are
 timed in the models as clocked inputs. The control region's insertion
 stays over the trunk's share.
+
+Clean checkout
+--------------
+
+``make signoff`` then ran in one go on a clean clone of commit ``f0f7c8d``
+with an empty ``HOME`` (49.6 minutes): both levels rebuilt from synthesis
+and signed off on SIGNOFF PASS (tile 27 checks, block 30), and every figure
+above came out the same. Of its 12 checks, 11 passed, and
+``clock-insertion`` failed on the control region's 357.0 ps against the
+trunk's 330 ps, as listed in ``signoff/pending``. The CI run of the same
+commit (``.ci/run`` on a clean clone) passed 9 of 9 checks in 17.4
+minutes.
