@@ -5,6 +5,7 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix now in the plan, and the test or run
 that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
+R14 and R15 came from a second reading of the plan after RTL freeze.
 
 .. list-table::
    :header-rows: 1
