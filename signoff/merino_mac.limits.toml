@@ -1,7 +1,8 @@
 # the block: sixteen slice tiles and the control region, hardened as one arrayable macro
 kind = "block"
 kit = "asap7"
-cells = 18000                      # twice the planned 9,000 cells of the control region; the tiles are macros here
+cells = 4000                       # twice the 2,000 cells of the block level at its first synthesis, which replaced
+                                   # the estimate of 9,000 for the control region; the tiles are macros here
 
 [limits]
 ir_drop_pct = 1.2                  # the block level's share of 2% per rail; each tile keeps 0.8%
@@ -67,3 +68,7 @@ load_ff = 5.0                      # the abutting routing column's input and wir
 [[goal]]
 figure = "bench_macs_per_cycle"    # FIGURE macs_per_cycle from the sustained workload run
 min = 160
+
+[[goal]]
+figure = "die_area_um2"            # the outline at 58% utilization of the 31,290 um2 of standard cells at RTL freeze
+max = 53948

@@ -2,7 +2,8 @@
 # the tile's port budgets follow from the block's and stay in the project's own configuration
 kind = "block"
 kit = "asap7"
-cells = 38000                      # twice the planned 19,000 cells of a slice
+cells = 22000                      # twice the 10,800 cells of a slice at its first synthesis with D = 8,
+                                   # which replaced the estimate of 19,000 as the planned size
 
 [limits]
 ir_drop_pct = 0.8                  # the tile's share of 2% per rail; the block level keeps 1.2%

@@ -2,6 +2,8 @@
 
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+# --record or --release for a whole run: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 MAC_SIGNOFF_JOBS ?= 8
 
 MAC_MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
@@ -55,4 +57,4 @@ mac-timing: $(MAC_DIR)/final.def
 	$(SIGNOFF) run signoff/merino_mac.toml --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing
 
 mac-signoff: $(MAC_DIR)/final.gds
-	$(SIGNOFF) run signoff/merino_mac.toml -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac
+	$(SIGNOFF) run signoff/merino_mac.toml $(SIGNOFF_FLAGS) -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac

@@ -2,6 +2,8 @@
 
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+# --record or --release for a whole run: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 
 SLICE_MODES_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.shift.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
 SLICE_BACKEND_TCL := $(FLOW_COMMON) $(SLICE_FLOW)/settings.tcl
@@ -67,7 +69,7 @@ $(SLICE_DIR)/merino_slice_typical.lib $(SLICE_DIR)/merino_slice_fast.lib: $(SLIC
 # sign-off of the tile, whole or timing alone
 
 slice-signoff: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
-	$(SIGNOFF) run signoff/merino_slice.toml -j 8 --out build/signoff/merino_slice
+	$(SIGNOFF) run signoff/merino_slice.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/merino_slice
 
 slice-timing: $(SLICE_DIR)/final.def
 	$(SIGNOFF) run signoff/merino_slice.toml --only slack,electrical -j 8 --out build/signoff/slice_timing
