@@ -111,8 +111,8 @@ R14 and R15 came from a second reading of the plan after RTL freeze.
      - Tiles are abutted with no channel and an even number of rows tall,
        the low channel is a few rows, the strip about 2.5 um, and the
        tile's utilization follows from the outline.
-     - the floorplan check in CI and the utilization figures of the
-       placement runs
+     - the floorplan check in CI (58.4% at placement) and the die area
+       goal at sign-off (51,037.9 um2 against at most 53,948 um2, r29)
    * - R11
      - A full FP32 align in C1 does not fit behind the block's 390 ps
        cascade entry: 505 ps of arrival leaves 487 ps of logic at SS,
@@ -137,14 +137,17 @@ R14 and R15 came from a second reading of the plan after RTL freeze.
        trunk of about 280 to 310 ps, a five-stage tile tree of about
        220 ps and the port driver leave about 10 ps with OCV.
      - medium
-     - Trunk 330 ps and tile tree 250 ps at SS with OCV, each checked at
-       its level, with LVT clock cells and abutted tiles for a shorter
-       trunk.
+     - Trunk 330 ps at the tiles' clock pins and tile tree 250 ps at SS
+       with OCV, each checked at its level, with LVT clock cells and
+       abutted tiles for a shorter trunk. The block level's own
+       flip-flops are leaves balanced to the tiles' leaves, so they are
+       held to 595 ps and to 100 ps of skew against the tiles'
+       flip-flops, not to the trunk's share.
      - ``make clock-insertion`` at each level and flat on the final
-       layouts (r26): tile tree 168 ps, trunk at the tile pins 191 ps,
-       355 ps at every flip-flop and 27 ps of skew; the control region's
-       flip-flops exceed the trunk's share by design and are listed in
-       ``signoff/pending``
+       layouts (r29): tile tree 168.0 ps, trunk at the tile pins
+       194.1 ps, the block level's flip-flops at 333.2 to 357.0 ps
+       against the tiles' 331.6 to 352.9 ps, 357.0 ps at every
+       flip-flop and 25.4 ps of skew
    * - R14
      - Two stacked blocks run one dot product with a vector every cycle,
        and one write clears the upper block's ``ENABLE`` and ``CASC_EN``

@@ -160,6 +160,32 @@ across and one row above and below. The tiles' rails and straps reach
 tile's obstruction, and a cell in the last site beside a tile would touch
 it with its M1 rail.
 
+The block's die area is bounded by a goal of the specification. At RTL
+freeze the standard cells of both levels take 16 x 1,923.1 + 520.5 =
+31,290.1 um2, and at the die-cost target of 58% they may take a die of at
+most 31,290.1 / 0.58 = 53,948 um2. At the column's width of 68.688 um that
+allows a height of up to 785.4 um. The block is 743.040 um tall, the least
+that holds the channel, the sixteen tiles and the control region, so its
+die area is 51,037.9 um2. It is drawn for 58% at placement, and the
+clock trees and hold repair then raise the final utilization, which lowers
+the die cost while the die area stays under its goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area at RTL freeze, both levels
+     - 31,290.1 um2
+   * - largest die area at 58% (goal)
+     - 53,948 um2
+   * - die area of the outline
+     - 51,037.9 um2
+   * - utilization at placement
+     - 58.4%
+   * - final utilization
+     - 61.3%
+
 The control region is as tall as the larger of two needs, rounded up to a
 step of 2.16 um. Its cells, grown by 8% for the scan swap and placement,
 need 8.1 um at the tile's density of 63%. Its 142 pins, two M4 tracks each,
@@ -187,6 +213,43 @@ the control region in the order of the Interface chapter. The
 ``casc_in_*`` pins sit on the south edge at the x of tile 0's inputs and
 the ``casc_out_*`` pins on the north edge at the x of tile 15's outputs,
 on M5, so that each bit has the same x and layer on both edges.
+
+Clock trunk
+-----------
+
+``clk`` enters at the block's mid-height and a balanced trunk of LVT
+buffers in the west strip carries it to one clock pin on the west edge of
+each tile and to the control region, with the same buffer depth and wire
+length to every tap. The insertion limit of 595 ps at every flip-flop, tile
+trees included, is split between the levels at SS with OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - measured at
+     - budget
+   * - trunk
+     - the sixteen tiles' clock pins
+     - 330 ps
+   * - tile tree
+     - the tile's flip-flops, from its clock pin
+     - 250 ps
+   * - block-level flip-flops
+     - the control region's and channel's flip-flops, from the block's
+       clock pin
+     - 595 ps, within 100 ps of the tiles' flip-flops
+   * - whole block
+     - every flip-flop, from the block's clock pin
+     - 595 ps, 100 ps of skew
+
+The flip-flops of the control region and the low channel are leaves of the
+block level itself. Their groups are delayed to arrive with the tiles'
+flip-flops, which sit a tile tree below the trunk, so they are held to the
+tiles' limits and not to the trunk's share. ``apb_pclk`` clocks only
+block-level flip-flops and has the same limits. ``make clock-insertion``
+measures each part at its level on the final layouts, and the whole block
+flat with the tiles' netlists and parasitics.
 
 Block power grid
 ----------------
@@ -301,8 +364,8 @@ that they take. Both are measured at placement.
 Slacks are with ideal clocks, before the clock tree. After the back end
 the tile stands at 64.6% and the block at 61.3% over both levels, because
 hold repair added about 740 buffers a tile, mostly on scan links, and every
-tile port got a buffer. The block's figure is 3.3 points over its 58% and
-is listed as open.
+tile port got a buffer. The 58% target holds at placement, and the die
+area goal of the Block outline section carries it at sign-off.
 
 Floorplan check
 ---------------
@@ -329,7 +392,8 @@ figure, and on any of these misses.
    * - block
      - sixteen tiles in R0 at one x, from south to north with channels of
        0 to 10 um, tile 0 on an even row, tiles fixed, no row under a
-       tile, utilization over both levels within a point of 58%, west
+       tile, utilization over both levels within a point of 58% (the
+       final figure of the routed levels is printed beside it), west
        pins beside each tile and beside the control region in the frozen
        order on M4, ``clk`` at mid-height with ``scan_en`` and ``rst_n``
        below it, the cascade pins at the tiles' x

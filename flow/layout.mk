@@ -123,14 +123,20 @@ doc/images/merino_mac_north.png: $(MAC_DIR)/place.def $(SLICE_DIR)/merino_slice.
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=500 AREA="0 610 68.7 743.04" $(MAC_TILE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(MAC_DIR)/logs/picture_north.log 2>&1
 
-# the tile first: the block's utilization counts the tile's cells from its figures
+# the tile first: the block's utilization counts the tile's cells from its figures.
+# Where both routed levels exist, their final utilization is printed beside it.
+FINAL_DBS = $(if $(filter 2,$(words $(wildcard $(SLICE_DIR)/final.odb $(MAC_DIR)/final.odb))),both)
 check-floorplan: $(SLICE_DIR)/place.odb $(MAC_DIR)/place.odb
 	@LEVEL=merino_slice DB=$(SLICE_DIR)/place.odb FIGURES=$(SLICE_DIR)/reports/floorplan_figures.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(SLICE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(SLICE_DIR)/logs/check_floorplan.log; exit 1; }
+	@$(if $(FINAL_DBS),$(foreach level,merino_slice merino_mac,LEVEL=$(level) MEASURE=1 DB=build/$(level)/final.odb FIGURES=build/$(level)/reports/final_figures.txt \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > build/$(level)/logs/measure_final.log 2>&1 || { cat build/$(level)/logs/measure_final.log; exit 1; };),true)
 	@LEVEL=merino_mac DB=$(MAC_DIR)/place.odb FIGURES=$(SLICE_DIR)/reports/floorplan_figures.txt \
+	  $(if $(FINAL_DBS),FINAL_FIGURES="$(foreach level,merino_slice merino_mac,build/$(level)/reports/final_figures.txt)") \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(MAC_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(MAC_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -h '^note  final' $(MAC_DIR)/logs/check_floorplan.log || true
 	@grep -h 'floorplan check' $(SLICE_DIR)/logs/check_floorplan.log $(MAC_DIR)/logs/check_floorplan.log
 
 # back end of each level, from placement to the routed database, GDS and views

@@ -174,6 +174,25 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set rows [llength [$block getRows]]
 
+# a routed database is only measured, for the final figure beside the placed one
+if {[info exists ::env(MEASURE)]} {
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set file [open $figures_file w]
+  puts $file "cell_area_um2 $cell_area"
+  puts $file "tap_area_um2 $tap_area"
+  puts $file "core_area_um2 $core_area"
+  puts $file "die_area_um2 [expr {$width * $height}]"
+  close $file
+  puts [format "note  %s %s: cell area %.1f um2 in a core of %.1f um2" $level $database $cell_area $core_area]
+  exit 0
+}
+
 result [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}] "the core fills the die, so the outline abuts"
 result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] "every flip-flop is a scan flip-flop ($scan_flops scan, [llength $plain_flops] plain[expr {[llength $plain_flops] ? ", such as [lindex $plain_flops 0]" : ""}])"
 
@@ -345,6 +364,36 @@ if {$level eq "merino_slice"} {
     } else {
       set utilization [expr {100.0 * ($cell_area + [llength $column] * $tile_cells) / $core_area}]
       result [expr {abs($utilization - 58.0) <= 1.0}] [format "utilization over both levels %.1f%% within a point of 58%%" $utilization]
+    }
+  }
+
+  # the final figure after the trees and hold repair, where both routed levels were measured
+  if {[info exists ::env(FINAL_FIGURES)]} {
+    set final {}
+    foreach file $::env(FINAL_FIGURES) {
+      if {![file readable $file]} {
+        result 0 "final figures $file cannot be read"
+        continue
+      }
+      set handle [open $file]
+      lappend final [read $handle]
+      close $handle
+    }
+    if {[llength $final] == 2} {
+      lassign $final final_tile final_block
+      set values {}
+      foreach {text key} [list $final_tile cell_area_um2 $final_block cell_area_um2 $final_tile tap_area_um2 $final_block tap_area_um2 $final_block core_area_um2 $final_block die_area_um2] {
+        lappend values [lindex [regexp -inline -line "^$key (\\S+)$" $text] 1]
+      }
+      if {"" in $values} {
+        result 0 "final figures lack a value ($values)"
+      } else {
+        lassign $values final_tile_cells final_block_cells final_tile_taps final_block_taps final_core final_die
+        set final_cells [expr {16 * $final_tile_cells + $final_block_cells}]
+        set final_taps [expr {16 * $final_tile_taps + $final_block_taps}]
+        puts [format "note  final utilization over both levels %.1f%% with taps as placed is counted (16 x %.1f um2 in the tiles, %.1f um2 at the block level), %.1f%% without the %.1f um2 of taps; placed %.1f%%; die area %.1f um2" \
+          [expr {100.0 * $final_cells / $final_core}] $final_tile_cells $final_block_cells [expr {100.0 * ($final_cells - $final_taps) / $final_core}] $final_taps $utilization $final_die]
+      }
     }
   }
 

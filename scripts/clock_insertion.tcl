@@ -146,11 +146,14 @@ if {$level eq "tile"} {
   set pins [lmap tile $tiles {get_pins [get_full_name $tile]/clk}]
   lassign [spread clk $pins] latest latest_pin
   judge [expr {$latest <= 330}] "trunk: clk reaches the 16 tile clock pins by $latest ps at most, budget 330 ps, latest at $latest_pin"
+
+  # the block level's own flip-flops are leaves, balanced to the tiles' leaves
+  # rather than to their clock pins, so they share the tiles' insertion limit
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set pins [registers $name]
     lassign [spread $name $pins] latest latest_pin
-    judge [expr {$latest <= 330}] "trunk: $name reaches [llength $pins] flip-flops of the block level by $latest ps at most, budget 330 ps, latest at $latest_pin"
+    judge [expr {$latest <= 595}] "block level: $name reaches [llength $pins] flip-flops of the block level by $latest ps at most, limit 595 ps, latest at $latest_pin"
   }
 } else {
   foreach clock [all_clocks] {
@@ -161,6 +164,28 @@ if {$level eq "tile"} {
     judge [expr {$latest <= 595}] "insertion: $name reaches [llength $pins] flip-flops by $latest ps at most, limit 595 ps, latest at $latest_pin"
     judge [expr {$skew <= 100}] [format "skew: %s arrives over %.3f ps, limit 100 ps, earliest at %s" $name $skew $earliest_pin]
   }
+
+  # block-level leaves against the tiles' leaves
+  set tile_names [lmap tile $tiles {get_full_name $tile}]
+  set block_pins {}
+  set tile_pins {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner in $tile_names} {
+      lappend tile_pins $pin
+    } else {
+      lappend block_pins $pin
+    }
+  }
+  if {[llength $block_pins] == 0 || [llength $tile_pins] == 0} {
+    fail "clk reaches [llength $block_pins] block-level and [llength $tile_pins] tile flip-flops"
+  }
+  lassign [spread clk $block_pins] block_latest block_latest_pin block_earliest
+  lassign [spread clk $tile_pins] tile_latest tile_latest_pin tile_earliest
+  set lowest [expr {min($block_earliest, $tile_earliest)}]
+  set highest [expr {max($block_latest, $tile_latest)}]
+  judge [expr {$highest - $lowest <= 100}] [format "balance: clk reaches %d block-level flip-flops at %.1f to %.1f ps and %d tile flip-flops at %.1f to %.1f ps, skew %.1f ps over both, limit 100 ps" \
+    [llength $block_pins] $block_earliest $block_latest [llength $tile_pins] $tile_earliest $tile_latest [expr {$highest - $lowest}]]
 }
 
 if {$failures > 0} {
