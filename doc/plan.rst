@@ -203,23 +203,88 @@ with the outputs tied low until the layout stitches them.
 Sizes
 -----
 
+The weight depth is D = 8 (``WEIGHT_DEPTH`` in ``merino_pkg``), the largest
+that the requirements accept. The units at their full function synthesize
+smaller than their estimates, so the planned size is corrected to the
+measured one: a tile of about 12,300 placed cells, the block level about
+4,500 and the block about 201,000. A step of D is worth about 250 cells a
+tile (r01), so no D from 2 to 8 brings the block to the estimate of about
+313,000, and no logic is added to reach it.
+
+The table gives the cells of each unit in the synthesized netlists of
+D = 8 beside the estimate that they replace. They are counted by
+``scripts/unit_cells.py``. Registers and clock gates belong to a unit by
+their instance names, and every other cell is counted with the registers
+that it feeds, or with the output port or tile pin that it drives. The
+weight read multiplexer in front of the S0 registers is counted with the
+preload bank, and the registers that launch the reset, enable and format
+into the column chain with the handshake. The result port holds only the
+output inverters behind the accumulator adder's last register. The five
+cells in the tile and three at the block level that tie the scan outputs
+low until the chains are stitched are left out, as sign-off counts them.
+The port buffers and the clock trunk are added by the layout and are
+counted in the routed block's netlist.
+
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - unit
      - plan
-   * - slice
-     - about 19,000 cells: operand capture and chain 1,000, decode and
-       multiply 5,500, preload bank 2,500, alignment and reduction 6,000,
-       conversion 1,500, cascade adder 2,500
+     - synthesized
+   * - operand capture and control chains
+     - 1,000
+     - 312
+   * - decode and multiply
+     - 5,500
+     - 3,297
+   * - preload bank
+     - 2,500
+     - 2,215
+   * - alignment and reduction
+     - 6,000
+     - 3,057
+   * - conversion
+     - 1,500
+     - 593
+   * - cascade adder
+     - 2,500
+     - 1,297
+   * - slice tile
+     - about 19,000
+     - 10,771
+   * - preload sequencer
+     -
+     - 132
+   * - accumulator
+     -
+     - 1,550
+   * - result port
+     -
+     - 35
+   * - APB register file
+     -
+     - 103
+   * - control handshake and synchronizers
+     -
+     - 113
    * - control region
-     - about 9,000 cells
-   * - block
-     - about 313,000 placed cells, reached by the choice of D
-   * - weight depth
-     - D from 2 to 8. Each step of D is about 10,000 cells in the block
-       (160 flip-flops and their read multiplexers a tile). D is set from
-       the first synthesis and one placed tile, and then fixed.
+     - about 9,000
+     - 1,933
+   * - cascade entry
+     -
+     - 25
+   * - port buffers
+     -
+     - none, 1,846 in the routed block
+   * - clock trunk
+     -
+     - none, 21 in the routed block
+   * - block level
+     -
+     - 1,958
+   * - block, placed and routed
+     - about 313,000
+     - 200,819, of which 4,467 at the block level and 12,272 in each tile
 
 Clock insertion
 ---------------
@@ -229,9 +294,13 @@ strip brings the clock to one pin on each tile's west edge and to the
 control region, with equal buffer depth and wire length to every tap. The
 insertion delay is at most 595 ps at every flip-flop, tile trees included,
 to match the fabric clock spine, and the skew at most 100 ps over the
-whole block. The budget gives the trunk 330 ps and a tile's own tree
-250 ps at SS with OCV, each measured at its level, with LVT clock buffers
-and gates. The remaining 15 ps covers the port driver.
+whole block. The budget gives the trunk 330 ps at the tiles' clock pins
+and a tile's own tree 250 ps at SS with OCV, each measured at its level,
+with LVT clock buffers and gates. The remaining 15 ps covers the port
+driver. The control region's flip-flops are leaves of the block level
+itself. They are balanced to the tiles' leaves rather than to the trunk's
+share, and are held to 595 ps and to 100 ps of skew against the tiles'
+flip-flops.
 
 Power
 -----

@@ -8,7 +8,7 @@ PNR_RUN ?= $(PNR) -exit
 CHECKS_DIR ?= build/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 
-.PHONY: flat-timing clock-insertion slvt-share scan-shift fourstate
+.PHONY: flat-timing clock-insertion slvt-share scan-shift fourstate unit-cells
 
 # both levels as a whole sign-off run leaves them, else as placed with estimated wires
 SIGNOFF_OUT ?= build/signoff
@@ -95,3 +95,7 @@ fourstate: $(CELL_MODELS)
 	@status=0; \
 	$(call simulate,merino_mac_fourstate_tb,$(CELL_MODELS) $(RTL_merino_mac) tests/fourstate/merino_mac_fourstate_tb.sv,$(CHECKS_DIR)/fourstate.log) > /dev/null || status=1; \
 	$(call verdict,$(CHECKS_DIR)/fourstate.log,^four-state check passed) && exit $$status
+
+# cells of each unit at synthesis, as the plan's size table gives them
+unit-cells: build/merino_slice/synth.v build/merino_mac/synth.v build/merino_slice/final.v build/merino_mac/final.v build/merino_slice/merino_slice.lef
+	@scripts/unit_cells.py
