@@ -25,6 +25,7 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/stack.mk
+-include flow/pictures.mk
 
 # the project's own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
@@ -92,7 +93,7 @@ check-design:
 .PHONY: signoff
 signoff:
 	scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift slvt-share fourstate check-floorplan \
-	  handoff check-models stack-timing stack-seam
+	  handoff check-handoff-paths check-models stack-timing stack-seam
 
 # the reference model against its exact cross-check
 model-check:

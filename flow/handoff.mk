@@ -88,10 +88,12 @@ $(HANDOFF_DIR)/merino_mac.pins.csv: $(HANDOFF_DIR)/merino_mac.lef scripts/pin_ta
 	python3 scripts/pin_table.py $< merino_mac $@
 
 # each corner's model against the routed block with its tiles' netlists and
-# the same wires, under the same constraints, a session each
+# the same wires, under the same constraints, over a sweep of input slews and
+# output loads. The model's session at the port drivers takes the sweep from
+# the model's tables, then the model and the layout are timed over it.
 
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/check
-MODEL_CHECK_ENV := SDC_FILE=constraints/merino_mac.views.sdc DRIVERS_SDC=constraints/merino_drivers.sdc
+MODEL_CHECK_ENV := SDC_FILE=constraints/merino_mac.views.sdc DRIVERS_SDC=constraints/merino_drivers.sdc MARGINS_SDC=constraints/merino_margins.sdc
 LAYOUT_ENV := BLOCK_NETLIST=$(HANDOFF_DIR)/merino_mac.v BLOCK_SPEF=$(HANDOFF_DIR)/merino_mac.spef \
   TILE_NETLIST=$(HANDOFF_DIR)/merino_slice.v TILE_SPEF=$(HANDOFF_DIR)/merino_slice.spef
 
@@ -99,14 +101,22 @@ check-models: $(MAC_LIBS) $(addprefix $(HANDOFF_DIR)/,merino_mac.v merino_mac.sp
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  rm -f $(MODEL_CHECK_DIR)/layout_$$corner.arcs $(MODEL_CHECK_DIR)/model_$$corner.arcs; \
-	  env SIDE=layout CORNER=$$corner $(MODEL_CHECK_ENV) $(LAYOUT_ENV) OUTPUT=$(MODEL_CHECK_DIR)/layout_$$corner.arcs \
-	    $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/layout_$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(MODEL_CHECK_DIR)/layout_$$corner.log; status=1; }; \
-	  env SIDE=model CORNER=$$corner $(MODEL_CHECK_ENV) MODEL_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib OUTPUT=$(MODEL_CHECK_DIR)/model_$$corner.arcs \
-	    $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/model_$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(MODEL_CHECK_DIR)/model_$$corner.log; status=1; }; \
-	  python3 scripts/check_models.py $(MODEL_CHECK_DIR)/layout_$$corner.arcs $(MODEL_CHECK_DIR)/model_$$corner.arcs \
-	    $(HANDOFF_DIR)/merino_mac_$$corner.lib $(MODEL_CHECK_DIR)/$$corner.rpt > $(MODEL_CHECK_DIR)/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|note)|^model check' $(MODEL_CHECK_DIR)/$$corner.log || { echo "FAIL  no verdict in $(MODEL_CHECK_DIR)/$$corner.log"; status=1; }; \
+	  start=$$(date +%s); \
+	  out=$(MODEL_CHECK_DIR)/$$corner; \
+	  rm -f $$out.points $$out.*.arcs; \
+	  env SIDE=model CORNER=$$corner $(MODEL_CHECK_ENV) MODEL_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib DRIVER=1 POINTS_OUT=$$out.points \
+	    OUTPUT=$$out.model_driver.arcs $(PNR_RUN) scripts/model_arcs.tcl > $$out.model_driver.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$out.model_driver.log; status=1; }; \
+	  env SIDE=model CORNER=$$corner $(MODEL_CHECK_ENV) MODEL_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib POINTS=$$out.points \
+	    OUTPUT=$$out.model.arcs $(PNR_RUN) scripts/model_arcs.tcl > $$out.model.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$out.model.log; status=1; }; \
+	  env SIDE=layout CORNER=$$corner $(MODEL_CHECK_ENV) $(LAYOUT_ENV) POINTS=$$out.points DRIVER=1 \
+	    OUTPUT=$$out.layout.arcs $(PNR_RUN) scripts/model_arcs.tcl > $$out.layout.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$out.layout.log; status=1; }; \
+	  python3 scripts/check_models.py $$out.layout.arcs $(HANDOFF_DIR)/merino_mac_$$corner.lib $$out.rpt \
+	    $$out.model_driver.arcs $$out.model.arcs > $$out.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|note)|^model check' $$out.log || { echo "FAIL  no verdict in $$out.log"; status=1; }; \
+	  echo "note  $$corner corner checked in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
 
@@ -123,3 +133,8 @@ stack-timing: $(HANDOFF_DIR)/merino_mac.lef $(HANDOFF_DIR)/merino_mac_slow.lib $
 	  grep -q '^stack at .*: passed' $(STACK_DIR)/$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# no hand-off file names a path of the build machine
+.PHONY: check-handoff-paths
+check-handoff-paths: $(HANDOFF_FILES)
+	python3 scripts/check_handoff_paths.py $(HANDOFF_DIR)

@@ -42,4 +42,40 @@ if {[info exists ::env(OUTPUT_SDC)]} {
 # otherwise count the clock port's driver into every arc
 if {[info exists ::env(OUTPUT_LIB)]} {
   write_timing_model -library_name merino_mac_$::env(CORNER) $::env(OUTPUT_LIB)
+
+  # The constraints leave the resets without arcs, since they enter only
+  # their synchronizers. Liberty has no pin attribute for an asynchronous
+  # reset of a macro, so the written file gets a defined one on both pins.
+  set stream [open $::env(OUTPUT_LIB)]
+  set text [read $stream]
+  close $stream
+  foreach {name clock} {rst_n clk apb_presetn apb_pclk} {
+    if {[regexp "related_pin\\s*:\\s*\"$name\"" $text]} {
+      fail "the model has an arc related to $name"
+    }
+    set start [string first "pin(\"$name\") \{" $text]
+    if {$start < 0} {
+      fail "the model has no pin $name"
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    if {[string first "timing()" [string range $text $start $end]] >= 0} {
+      fail "the model has a timing group in the pin $name"
+    }
+    set direction [string first "direction : input;" $text $start]
+    if {$direction < 0 || $direction > $end} {
+      fail "the pin $name of the model is not an input"
+    }
+    set position [expr {$direction + [string length "direction : input;"]}]
+    set text "[string range $text 0 $position-1]\n      async_reset : \"active low, synchronized to $clock\";[string range $text $position end]"
+  }
+  if {![regsub {\nlibrary \([^\n]*\{\n} $text "&  define (async_reset, pin, string);\n" text]} {
+    fail "the model has no library group"
+  }
+  set text "/* rst_n and apb_presetn marked as asynchronous resets after writing, by flow/merino_mac/views.tcl */\n$text"
+  set stream [open $::env(OUTPUT_LIB) w]
+  puts -nonewline $stream $text
+  close $stream
 }
