@@ -79,7 +79,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
 # what CI runs, each target counted as one check
-CHECKS := tools-present model-check check-design fourstate synth layout check-floorplan equiv-slice-placed early
+CHECKS := tools-present model-check check-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
 
 check:
 	scripts/run_checks.sh $(CHECKS)
@@ -94,6 +94,11 @@ check-design:
 signoff:
 	scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift slvt-share fourstate check-floorplan \
 	  handoff check-handoff-paths check-models stack-timing stack-seam
+
+# the block's feed points against the pattern that the integration notes give
+.PHONY: check-power-feed
+check-power-feed:
+	python3 scripts/power_sources.py signoff/merino_mac.toml --check
 
 # the reference model against its exact cross-check
 model-check:

@@ -1,40 +1,213 @@
 Integration notes
 =================
 
-These notes are for the fabric integration of Merino-MAC. The Interface
-chapter gives the ports and registers, and the Floorplan chapter the
-outline and pin positions.
+Merino-MAC is delivered as the hard macro ``merino_mac``, 68.688 x
+743.040 um, which stands in one column of the fabric with its west edge
+against the routing column. It routes signals on M2 to M7 and carries its
+supply grid on M8 and M9, where the fabric feeds it on the M9 straps.
+Eight blocks are stacked in a column and joined by their cascade pins.
+The Interface chapter gives the ports, the cycle timing and the
+registers, and the Floorplan chapter the derivation of the outline and
+the grid.
 
 Placement in the fabric
 -----------------------
 
-The block is one tile wide and stands in a fabric column with its west
-edge against the routing column. Eight blocks are stacked in a column,
-each directly above the next with no channel, in orientation R0. The
-cascade output pins on the north edge sit at the same x and on the same
-layer as the cascade input pins on the south edge, so the cascade of two
-stacked blocks joins by abutment with no routing.
+.. list-table::
+   :header-rows: 1
 
-Every other pin is on the west edge. Their order from south to north is
-fixed in the Interface chapter under "West edge pin order" and frozen at
-RTL freeze, so the routing column can be laid out against it. Each slice's
-operand pins stand beside its tile.
+   * - item
+     - value
+   * - outline
+     - 68.688 x 743.040 um, 2,752 rows of 0.27 um
+   * - orientation
+     - R0 only
+   * - stack
+     - each block directly on the north edge of the one below, at a pitch
+       of 743.040 um, with no channel
+   * - layers
+     - signals M2 to M7, supplies M8 and M9, pins M4 (west) and M5
+       (south and north)
+   * - edges
+     - operand, preload, result, APB, scan, clock and reset pins on the
+       west edge, the cascade on the south and north edges, nothing on
+       the east edge
+
+No flipped orientation is allowed. A flip about the x axis would put the
+cascade inputs on the north edge, and a flip about the y axis would put
+the west pins on the east edge, away from the routing column, and move
+every cascade pin off its partner's x.
+
+Abutment
+~~~~~~~~
+
+Two blocks in a column meet at their seam with nothing between them. The
+block is an even number of rows tall, so it starts and ends on a VSS rail,
+and the rails, the M5 straps and the M9 straps of the block above continue
+those of the block below on the same net. The M9 straps reach 9 nm past
+the north and south edges and overlap their partners. ``make stack-seam``
+checks a stacked pair of the routed layout (Floorplan, "Block height and
+the stack seam").
+
+Each ``casc_out_*`` pin on the north edge has its ``casc_in_*`` partner on
+the south edge at the same x and on the same layer, so the cascade of two
+stacked blocks joins by abutment with no routing. The 36 pins of each edge
+are two M5 tracks (0.096 um) apart in the order ``data[0]`` to
+``data[31]``, ``first``, ``tag[0]``, ``tag[1]``, ``valid``, with one gap of
+0.528 um between ``data[10]`` and ``data[11]``, where an M5 supply strap
+pair passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - x
+   * - ``casc_in_valid``, ``casc_in_first``, ``casc_in_tag[1:0]``,
+       ``casc_in_data[31:0]``
+     - south, y = 0
+     - M5
+     - 55.452 (``casc_in_data[0]``) to 59.244 (``casc_in_valid``)
+   * - ``casc_out_valid``, ``casc_out_first``, ``casc_out_tag[1:0]``,
+       ``casc_out_data[31:0]``
+     - north, y = 743.040
+     - M5
+     - the same x as the partner
+
+Pins
+----
+
+The order of the west pins is given in the Interface chapter under "West
+edge pin order" and is frozen, so the routing column can be laid out
+against it. The pins of slice k stand beside tile k, from y = 2.160 +
+45.360 k, and the preload, result, APB and control-region scan pins
+beside the control region above y = 727.920. Every signal pin's
+direction, edge, layer and position is listed in order along each edge in
+``build/handoff/merino_mac.pins.csv``, which ``scripts/pin_table.py``
+writes from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 1,809
+   * - south
+     - M5
+     - 36
+   * - north
+     - M5
+     - 36
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - middle of the pin shape, x, y (um)
+   * - ``op_valid[0]``, the lowest west pin
+     - west
+     - M4
+     - 0.042, 2.364
+   * - ``rst_n``
+     - west
+     - M4
+     - 0.042, 371.100
+   * - ``scan_en``
+     - west
+     - M4
+     - 0.042, 371.388
+   * - ``clk``
+     - west
+     - M4
+     - 0.042, 371.532
+   * - ``pl_valid``, the lowest pin beside the control region
+     - west
+     - M4
+     - 0.042, 727.980
+   * - ``apb_pclk``
+     - west
+     - M4
+     - 0.042, 733.836
+   * - ``apb_presetn``
+     - west
+     - M4
+     - 0.042, 733.932
+   * - ``scan_out[65]``, the highest west pin
+     - west
+     - M4
+     - 0.042, 743.004
 
 Clocks
 ------
 
-``clk`` enters at the block's mid-height on the west edge. The fabric
-clock spine must deliver it with the driving strength of
-``BUFx4_ASAP7_75t_R``. The insertion delay inside the block is at most
-595 ps at every flip-flop, so that the block's registers line up with the
-spine's other loads. ``apb_pclk`` is asynchronous to ``clk``, and the two
-need no phase relation.
+``clk`` and ``apb_pclk`` are asynchronous and need no phase relation. The
+fabric clock spine drives ``clk`` with the strength of
+``BUFx4_ASAP7_75t_R``, which the constraints put on every input. Inside
+the block a trunk in the west strip reaches each tile's clock pin and the
+control region, and each tile has its own tree.
+
+The spine must balance the block's insertion delay against its other
+loads. The figures below are the late clock arrivals at the clock pins of
+every flip-flop, tiles included, counted from the input of the
+``BUFx4_ASAP7_75t_R`` that drives the pin, under the function mode
+constraints with their 5% derate. They were measured flat on the layouts
+of r29, with sign-off's final netlists and parasitics of both levels.
+The hand-off set's own extraction gives figures up to 2.6 ps lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flip-flops
+     - insertion, minimum
+     - insertion, maximum
+     - skew
+   * - ``clk``
+     - SS
+     - 35,373
+     - 331.6 ps
+     - 357.0 ps
+     - 25.4 ps
+   * - ``clk``
+     - FF
+     - 35,373
+     - 211.9 ps
+     - 228.2 ps
+     - 16.2 ps
+   * - ``apb_pclk``
+     - SS
+     - 63
+     - 55.7 ps
+     - 57.7 ps
+     - 2.1 ps
+   * - ``apb_pclk``
+     - FF
+     - 63
+     - 31.8 ps
+     - 34.2 ps
+     - 2.4 ps
+
+The driver accounts for 12.1 ps of the ``clk`` figures at SS and 5.4 ps
+at FF. With the early derate the earliest ``clk`` arrival is 283.4 ps at
+SS and 181.6 ps at FF. The models give ``clk`` a pin capacitance of
+2.84 fF at SS and 3.30 fF at FF. The insertion at every flip-flop is
+limited to 595 ps at SS and the skew to 100 ps (Specification, "Clock
+insertion").
 
 Port timing
 -----------
 
 Budgets count from the mean clock arrival at the block's registers, and
-every output is rated for a load of 5 fF.
+every output is rated for a load of 5 fF. The hand-off constraints of each
+mode give them resolved against the routed tree, as delays referred to the
+clock pin of the register whose arrival is nearest the mean.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +222,9 @@ every output is rated for a load of 5 fF.
      - 500 ps
    * - ``casc_in_*``, ``casc_out_*``
      - 390 ps, for the abutted path between two blocks
-   * - ``apb_*``
+   * - ``scan_in[64:0]``, ``scan_out[64:0]``
+     - 450 ps in, 500 ps out
+   * - ``apb_*``, ``scan_in[65]``, ``scan_out[65]``
      - 5 ns in the ``apb_pclk`` domain
 
 Operand skew
@@ -69,72 +244,237 @@ Reset and bring-up
 ------------------
 
 Hold ``rst_n`` low for at least 128 ``clk`` cycles and ``apb_presetn``
-for at least 4 ``apb_pclk`` cycles, with both clocks running. Then write
+for at least 4 ``apb_pclk`` cycles, each with its own clock running, and
+release ``rst_n`` with ``apb_pclk`` running and ``apb_presetn`` high. Then write
 ``CTRL.FORMAT`` and ``CTRL.CASC_EN``, load a weight bank through the
 preload port, and set ``CTRL.ENABLE``. The Interface chapter gives the
 first cycle at which each port takes a transfer after its reset.
 
+Resets
+~~~~~~
+
+Both resets are asynchronous at the pin. Each reaches only the first
+register of a two-register synchronizer in its own domain, and every
+register behind it is reset synchronously, so a reset takes effect two
+rising edges after its clock first samples it and only while that clock
+runs. Either reset may be asserted and released at any time. The models
+give ``rst_n`` and ``apb_presetn`` no timing arc and mark both pins with
+the attribute ``async_reset``, which the Liberty file defines, and ``make
+check-models`` fails if a clocked arc on either pin returns.
+
+The slices leave a core reset only once the control handshake has copied
+``CTRL`` into the core, so they stay in reset while the APB domain is in
+reset or ``apb_pclk`` is stopped. An APB reset needs ``apb_pclk`` alone,
+but the core's copy of ``CTRL`` returns to its reset value only while
+``clk`` runs. At power-up every output is known about 72 ``clk`` edges
+after ``rst_n`` is first sampled low, once the core reset has travelled
+down the column and back, and the lengths above cover that.
+
 Power
 -----
 
-The block's grid is on M8 and M9 and must be fed from the fabric's power
-straps above it. The IR-drop budget of 2% per rail is shared as 1.2% at
-the block level and 0.8% inside a tile, so the feed points must be spaced
-as the block's sign-off configuration states.
+The block's grid is fed from the fabric's power straps at fixed points on
+its M9 straps, and its static IR drop of 0.79% on VDD and 0.89% on VSS
+against the block level's 1.2% (r29) holds only for this feed. The
+fabric's straps must reach the block's M9 straps with a pad of each rail
+at every position below, 16 um long and touching its strap at least every
+2 um along that length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - straps (x, um)
+     - pads along the column (y, um)
+     - pitch
+     - pad length
+   * - VSS
+     - M9
+     - 5.4 and 48.6
+     - middles at the tiles' edges, 2.16 + 45.36 k for k = 0 to 16, with
+       the lowest pad cut at the south edge to run from 0.16 to 10.16
+     - 45.36 um
+     - 16 um, a point every 2 um
+   * - VDD
+     - M9
+     - 8.0 and 51.2
+     - middles at the tiles' middles, 24.84 + 45.36 k for k = 0 to 15,
+       and one pad from 727.0 to 743.0 over the control region
+     - 45.36 um
+     - 16 um, a point every 2 um
+
+These are the outer straps of each rail. The M9 straps are 1.6 um wide,
+1.0 um apart in VSS and VDD pairs, and repeat every 21.6 um from x = 5.4,
+so the straps at x = 27.0 and 29.6 carry no pad. The 306 VDD and 300 VSS
+points stand in the block's sign-off configuration, where
+``scripts/power_sources.py`` writes them from this pattern and checks them
+with ``--check``.
 
 Scan
 ----
 
-There are 66 scan chains: four a tile on ``scan_in[4k]`` to
-``scan_in[4k+3]`` beside tile ``k``, chain 64 on ``clk`` and chain 65 on
-``apb_pclk`` in the control region. ``scan_en`` shifts them all and opens
-every clock gate. Shift runs at 100 MHz on both clocks. The chains are
-stitched in the layout, each tile's chains hold 546 flip-flops, and chain
-64 holds 422 and chain 65 holds 63.
+There are 66 scan chains with 35,436 scan flip-flops, and every chain
+holds flip-flops of one clock only.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flip-flops each
+     - pins beside
+   * - 4k to 4k + 3, for tile k
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - ``clk``
+     - 546
+     - tile k
+   * - 64
+     - ``scan_in[64]``, ``scan_out[64]``
+     - ``clk``
+     - 429
+     - control region
+   * - 65
+     - ``scan_in[65]``, ``scan_out[65]``
+     - ``apb_pclk``
+     - 63
+     - control region
+
+In shift mode ``scan_en`` is held high, which selects the scan input of
+every flip-flop and opens every clock gate, and both clocks run at
+100 MHz. Chains 0 to 64 shift on the rising edge of ``clk`` and chain 65
+on the rising edge of ``apb_pclk``, so the two clocks need no phase
+relation during shift either. The scan flip-flops have only an inverted
+output, so every stage inverts. A tile's chains give their pattern out as
+it was shifted in, and chains 64 and 65, with an odd number of stages,
+give it out inverted. The scan ports take the budgets of the port timing
+table in both modes. ``make scan-shift`` shifts a pattern through every
+chain at 100 MHz on the routed netlists of both levels.
+
+Hand-off set
+------------
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-routed block and tile.
+routed databases of the block and the tile, after routing and fill.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - content
+     - written from
+     - corner
+     - checked by
+     - not checked
    * - ``merino_mac.gds``
-     - the block's layout with the tiles' and the cells' layouts merged
+     - the routed block's DEF, merged with the tiles' and the cells'
+       layouts
+     -
+     - sign-off DRC and LVS, ``make stack-seam``
+     - LVS of devices, since ASAP7 has no LVS deck, and DRC of the
+       windows that sign-off leaves out, apart from the seam
    * - ``merino_mac.lef``
-     - the abstract, with the block's own shapes within 0.5 um of its
-       edges and each used layer closed over the rest
+     - the routed block's database, with its own shapes within 0.5 um of
+       the edges and each used layer closed over the rest
+     -
+     - ``make stack-timing`` (cascade pins against their partners)
+     - the abstract against the GDS
+   * - ``merino_mac.v``
+     - the routed block's database, without fill and taps
+     -
+     - ``make check-models`` (layout side), and sign-off's equivalence,
+       ``make flat-timing`` and ``make scan-shift`` on sign-off's netlist
+       of the same database, which has the same instances and connections
+     - equivalence of this copy itself
+   * - ``merino_mac.spef``
+     - extraction of the routed block with the kit's rules
+     - one, since the kit's rules have one corner
+     - ``make check-models`` (layout side)
+     - a comparison with sign-off's own extraction
    * - ``merino_mac_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS, TT and FF, each written in a session with only
-       its own corner loaded
-   * - ``merino_mac.v``, ``merino_slice.v``
-     - the routed netlists of the block level and of the tile
-   * - ``merino_mac.spef``, ``merino_slice.spef``
-     - extracted parasitics of both levels (the kit's extraction rules
-       have one corner)
+     - the routed block's database with its extracted parasitics and the
+       constraints without input drivers, one corner a session
+     - SS, TT, FF
+     - ``make check-models`` at several input slews and output loads,
+       ``make stack-timing`` (SS and FF)
+     - a second extraction corner, slews and loads outside the sweep,
+       the clock pins' minimum pulse width, and shift mode
    * - ``merino_mac.func.sdc``, ``merino_mac.shift.sdc``
-     - the constraints of each mode, with the port budgets resolved
-       against the routed clock tree
+     - each mode's constraints, read on the routed database with
+       propagated clocks, so that the port budgets are resolved against
+       the routed tree
+     - SS
+     - the path check below
+     - no check reads them back, and the budgets are resolved at SS only
    * - ``merino_mac.pins.csv``
-     - every signal pin with its direction, edge, layer and position,
-       in order along each edge
-   * - ``merino_slice.lef`` and its three models
-     - the tile's views, which the block's netlist instantiates
+     - the abstract, by ``scripts/pin_table.py``
+     -
+     - ``scripts/pin_table.py`` itself, which fails unless every signal
+       pin has one shape on one edge
+     - the order against the Interface chapter, which the floorplan check
+       holds on the placed block
+   * - ``merino_slice.v``
+     - the routed tile's netlist
+     -
+     - ``make check-models`` (layout side), and the tile's sign-off
+       equivalence, ``make flat-timing`` and ``make scan-shift`` on
+       sign-off's copy, which has the same lines in another order
+     - equivalence of this copy itself
+   * - ``merino_slice.spef``
+     - extraction of the routed tile with the kit's rules
+     - one
+     - ``make check-models`` (layout side)
+     - a comparison with sign-off's own extraction
+   * - ``merino_slice.lef``, ``merino_slice_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - the tile's views of the routed tile, which the block's netlist
+       instantiates
+     - SS, TT, FF
+     - the block's routing and sign-off, which use them
+     - the tile's models arc by arc against the routed tile
 
-The models carry the clock insertion of the routed tree and no input
-driver. The asynchronous resets ``rst_n`` and ``apb_presetn`` appear in the
-models with a setup arc against their own clock, since a model cannot
-carry the block's ``set_max_delay -ignore_clock_latency`` on them.
+Every file is also held free of paths of the build machine by ``make
+check-handoff-paths``.
 
-``make check-models`` times every port arc of the routed block and of each
-model under the same constraints, input slew and 5 fF load, one corner a
-session, and fails on a difference over 10 ps or 3% or on an arc that one
-side lacks. ``make stack-timing`` abuts two blocks on their abstracts,
-checks that every cascade pin meets its partner, and times the crossing at
-SS and FF on the models. ``make stack-seam`` checks the supplies and DRC
-at the seam of two stacked layouts (Floorplan, "Block height and the stack
-seam").
+Sign-off of the block runs its DRC with the platform's KLayout deck on 105
+of the 525 windows of 10 um, and allows only the rule classes that stock
+ASAP7 blocks also break. Its LVS holds each cell to its library layout and
+traces the GDS's metal and vias to every pin, supplies included, and
+extracts no device.
+
+``make check-models`` times every port arc of the routed block, with the
+tiles' netlists and both levels' parasitics, and of each model under the
+same constraints, at several input slews and output loads, one corner a
+session. It fails on a difference over 10 ps or 3% or on an arc that one
+side lacks. The models and the layout side share one extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arcs compared
+     - worst difference
+     - worst arc
+   * - SS
+     - 245,952
+     - 1.5 ps
+     - clock to output of ``casc_out_tag[0]``, falling
+   * - TT
+     - 166,288
+     - 0.9 ps
+     - clock to output of ``casc_out_tag[1]``, rising
+   * - FF
+     - 244,224
+     - 0.8 ps
+     - clock to output of ``casc_out_tag[1]``, falling
+
+The figures are from r29. The slews swept are the models' index values
+around the ``BUFx4_ASAP7_75t_R`` driver's slews into the ports and those
+between, and the loads are each output's index values around 5 fF. Rising
+and falling edges at the port are compared apart.
+
+``make stack-timing`` abuts two blocks on their abstracts, checks that
+every cascade pin meets its partner, and times the crossing at SS and FF
+on the models. ``make stack-seam`` places the routed layout twice, checks
+that every piece of metal at the seam meets only its own net, and runs the
+platform's DRC deck on the seam window of the stack and of each copy.

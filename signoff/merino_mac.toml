@@ -18,6 +18,9 @@ lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/meri
 # pad feeds its strap every 2 um along its length
 [power]
 macro_mw.merino_slice = 3.91       # the tile's own sign-off run, its workload at TT
+# begin feed points
+# generated from the feed pattern by python3 scripts/power_sources.py signoff/merino_mac.toml
+# and checked with --check, so change the pattern in the script rather than these lists
 sources.VDD = [
   ["M9", 8.0, 16.84], ["M9", 8.0, 18.84], ["M9", 8.0, 20.84], ["M9", 8.0, 22.84], ["M9", 8.0, 24.84], ["M9", 8.0, 26.84], ["M9", 8.0, 28.84], ["M9", 8.0, 30.84], ["M9", 8.0, 32.84], ["M9", 51.2, 16.84], ["M9", 51.2, 18.84], ["M9", 51.2, 20.84], ["M9", 51.2, 22.84], ["M9", 51.2, 24.84], ["M9", 51.2, 26.84], ["M9", 51.2, 28.84], ["M9", 51.2, 30.84], ["M9", 51.2, 32.84],
   ["M9", 8.0, 62.2], ["M9", 8.0, 64.2], ["M9", 8.0, 66.2], ["M9", 8.0, 68.2], ["M9", 8.0, 70.2], ["M9", 8.0, 72.2], ["M9", 8.0, 74.2], ["M9", 8.0, 76.2], ["M9", 8.0, 78.2], ["M9", 51.2, 62.2], ["M9", 51.2, 64.2], ["M9", 51.2, 66.2], ["M9", 51.2, 68.2], ["M9", 51.2, 70.2], ["M9", 51.2, 72.2], ["M9", 51.2, 74.2], ["M9", 51.2, 76.2], ["M9", 51.2, 78.2],
@@ -56,6 +59,7 @@ sources.VSS = [
   ["M9", 5.4, 674.56], ["M9", 5.4, 676.56], ["M9", 5.4, 678.56], ["M9", 5.4, 680.56], ["M9", 5.4, 682.56], ["M9", 5.4, 684.56], ["M9", 5.4, 686.56], ["M9", 5.4, 688.56], ["M9", 5.4, 690.56], ["M9", 48.6, 674.56], ["M9", 48.6, 676.56], ["M9", 48.6, 678.56], ["M9", 48.6, 680.56], ["M9", 48.6, 682.56], ["M9", 48.6, 684.56], ["M9", 48.6, 686.56], ["M9", 48.6, 688.56], ["M9", 48.6, 690.56],
   ["M9", 5.4, 719.92], ["M9", 5.4, 721.92], ["M9", 5.4, 723.92], ["M9", 5.4, 725.92], ["M9", 5.4, 727.92], ["M9", 5.4, 729.92], ["M9", 5.4, 731.92], ["M9", 5.4, 733.92], ["M9", 5.4, 735.92], ["M9", 48.6, 719.92], ["M9", 48.6, 721.92], ["M9", 48.6, 723.92], ["M9", 48.6, 725.92], ["M9", 48.6, 727.92], ["M9", 48.6, 729.92], ["M9", 48.6, 731.92], ["M9", 48.6, 733.92], ["M9", 48.6, 735.92]
 ]
+# end feed points
 
 [[mode]]
 name = "func"
