@@ -16,6 +16,16 @@ further west, near the weight banks that the preload writes reach. Each
 chain and each cascade bit runs straight through the tile, so that the pins
 of neighbouring tiles meet by abutment.
 
+.. image:: images/merino_slice_units.png
+   :width: 100%
+
+The routed tile with each cell coloured by its unit. Registers are
+assigned by their names and every other cell by the registers that most
+of its fan-out reaches. Operands enter on the west edge beside the weight
+banks and flow east through decode and multiply, alignment and reduction
+and conversion, and the cascade adder takes the band along the east edge
+(r29, drawn by ``flow/pictures.py``, ``make pictures``).
+
 All sizes below are in micrometres. Rows are 0.27 um high and sites
 0.054 um wide.
 
@@ -250,6 +260,16 @@ tiles' limits and not to the trunk's share. ``apb_pclk`` clocks only
 block-level flip-flops and has the same limits. ``make clock-insertion``
 measures each part at its level on the final layouts, and the whole block
 flat with the tiles' netlists and parasitics.
+
+.. image:: images/merino_mac_clock_trunk.png
+   :width: 100%
+
+The clock trunk of r29 with north to the right, the west strip drawn forty
+times wider than the rest of the block. The ``clk`` port at mid-height
+feeds the root buffer, and three more levels of buffers, each midway
+between the tile pins that it serves, reach every tile's clock pin.
+Branches of the same depth at the ends of the trunk reach the low channel
+and the control region.
 
 Block power grid
 ----------------
