@@ -169,3 +169,14 @@ level in um2, macros excluded.
      - 0 judged markers
      - 522
      - ``r28_cascade_join.rst``
+   * - r29
+     - both levels, corrected limits
+     - whole sign-off of both levels with ``--record``, passed; every own
+       check passed
+     - +47.4
+     - 0
+     - +11.0
+     - 0
+     - 0 judged markers
+     - 522
+     - ``r29_closure.rst``

@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r28.
+Written by scripts/signoff_summary.py from the report.json of each whole run of r29.
 
 merino_slice
 ------------
@@ -34,7 +34,7 @@ Verdict: PASS.
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
    * - size
      - pass
-     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 10771 cells (at most 57000), buffers and ties aside; 38000 planned
+     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 10771 cells (at most 33000), buffers and ties aside; 22000 planned
    * - equiv
      - pass
      - ports: the same port bits as the synthesised netlist; outputs: 73 of 73 outputs proved equal to the synthesised netlist
@@ -114,8 +114,8 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 14 figures were written to runs/signoff.csv, not compared
 
 merino_mac
 ----------
@@ -148,7 +148,7 @@ Verdict: PASS.
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
    * - size
      - pass
-     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1958 cells (at most 27000), buffers and ties aside; 18000 planned
+     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1958 cells (at most 6000), buffers and ties aside; 4000 planned
    * - equiv
      - pass
      - ports: the same port bits as the synthesised netlist; outputs: 106 of 106 outputs proved equal to the synthesised netlist
@@ -223,10 +223,10 @@ Verdict: PASS.
      - merino_slice: build/signoff/merino_slice/report.json says PASS
    * - goals
      - pass
-     - bench_macs_per_cycle: 160 (at least 160)
+     - bench_macs_per_cycle: 160 (at least 160); die_area_um2: 51038 (at most 53948)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 15 figures were written to runs/signoff.csv, not compared
