@@ -131,4 +131,7 @@ timing views.
 
 The tile's timing views are written from a variant of its function mode
 constraints that has no input drivers, because the view would otherwise
-count the clock driver's delay into every arc.
+count the clock driver's delay into every arc. The block's hand-off views
+use the same kind of variant, which also leaves ``rst_n`` and
+``apb_presetn`` without a timing check, since each reaches only the first
+register of its synchronizer (Integration notes, "Resets").
