@@ -14,14 +14,16 @@ CELL_MODELS := $(CHECKS_DIR)/cells.v
 SIGNOFF_OUT ?= build/signoff
 FINAL_FILES := $(foreach level,merino_mac merino_slice,$(SIGNOFF_OUT)/$(level)/layout/final.v $(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 
-ifneq ($(wildcard $(FINAL_FILES)),)
+# make signoff sets REQUIRE_FINAL, so that a failed whole run is never
+# followed by checks on the placed netlists
+ifneq ($(or $(wildcard $(FINAL_FILES)),$(REQUIRE_FINAL)),)
 CHECK_STAGE := final
 BLOCK_NETLIST := $(SIGNOFF_OUT)/merino_mac/layout/final.v
 TILE_NETLIST := $(SIGNOFF_OUT)/merino_slice/layout/final.v
 parasitics = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
 $(FINAL_FILES):
-	@echo "FAIL  $@ is missing, while other files of the routed levels exist"
+	@echo "FAIL  $@ is missing: the whole sign-off of both levels has not left its final files"
 	@exit 1
 else
 CHECK_STAGE := placed

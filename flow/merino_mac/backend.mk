@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-# --record or --release for a whole run: make signoff SIGNOFF_FLAGS="--release --record"
+# --release or --record (never both) for a whole run: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 MAC_SIGNOFF_JOBS ?= 8
 

@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-# --record or --release for a whole run: make signoff SIGNOFF_FLAGS="--release --record"
+# --release or --record (never both) for a whole run: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
 SLICE_MODES_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.shift.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
