@@ -180,3 +180,14 @@ level in um2, macros excluded.
      - 0 judged markers
      - 522
      - ``r29_closure.rst``
+   * - r30
+     - both levels, release 1.0 (``e944b2a``)
+     - ``make signoff`` with the release bars from a clean clone, 13 of
+       13 checks passed, SIGNOFF PASS at both levels
+     - +47.4
+     - 0
+     - +11.0
+     - 0
+     - 0 judged markers
+     - 522
+     - ``r30_release_1_0.rst``

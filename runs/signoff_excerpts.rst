@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r29.
+Written by scripts/signoff_summary.py from the report.json of each whole run of r30 (release 1.0, with the release bars).
 
 merino_slice
 ------------
@@ -114,8 +114,8 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 14 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
 merino_mac
 ----------
@@ -228,5 +228,5 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
