@@ -101,3 +101,18 @@ fourstate: $(CELL_MODELS)
 # cells of each unit at synthesis, as the plan's size table gives them
 unit-cells: build/merino_slice/synth.v build/merino_mac/synth.v build/merino_slice/final.v build/merino_mac/final.v build/merino_slice/merino_slice.lef
 	@scripts/unit_cells.py
+
+# scan chains of both routed levels: one clock a chain, equal lengths, links
+# across leaf nets and the hold buffers by the paths they sit on
+.PHONY: scan-report
+scan-report: build/merino_slice/final.odb build/merino_mac/final.odb build/merino_slice/merino_slice.lef
+	@mkdir -p $(CHECKS_DIR)/scan
+	@status=0; \
+	for level in merino_slice merino_mac; do \
+	  limit=$$([ $$level = merino_mac ] || echo 250); \
+	  env $${limit:+HOLD_BUFFER_LIMIT=$$limit} LEVEL=$$level DB=build/$$level/final.odb TILE_LEF=build/merino_slice/merino_slice.lef REPORT=$(CHECKS_DIR)/scan/$$level.rpt \
+	    $(PNR_RUN) scripts/scan_report.tcl > $(CHECKS_DIR)/scan/$$level.log 2>&1 || status=1; \
+	  $(call verdict,$(CHECKS_DIR)/scan/$$level.log,^scan report: ) || status=1; \
+	  grep -h "^hold buffers\|^links\|^longest" $(CHECKS_DIR)/scan/$$level.rpt || true; \
+	done; \
+	exit $$status

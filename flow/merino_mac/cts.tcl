@@ -213,6 +213,24 @@ foreach group $groups {
 puts "[llength $delay_buffers] delay cells"
 detailed_placement
 
+# the block level's chains in the order of the leaf nets, as in the tiles
+source $flow_dir/scan_order.tcl
+set file [open $reports/scan_order.txt w]
+foreach chain $own_chains {
+  lassign [trace_chain $chain] head flops tail
+  lassign [chain_figures $flops] crossing wire longest
+  puts [format "chain %d as stitched: %d flip-flops, %d links across leaf nets, %.0f um of links, longest %.1f um" $chain [llength $flops] $crossing $wire $longest]
+  set start [centre [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
+  set end [centre [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]]
+  set ordered [concat {*}[leaf_order [chain_units $flops] $start $end]]
+  restitch $head $ordered $tail
+  lassign [chain_figures $ordered] crossing wire longest
+  set line [format "chain %d: %d flip-flops, %d links across leaf nets, %.0f um of links, longest %.1f um" $chain [llength $ordered] $crossing $wire $longest]
+  puts $line
+  puts $file $line
+}
+close $file
+
 # the trunk and the delay cells stay as they are from here on
 set_dont_touch [concat [lmap inst $trunk_buffers {$inst getName}] $delay_buffers]
 set_dont_touch [lmap net $trunk_nets {$net getName}]

@@ -35,6 +35,9 @@ set trunk_x 0.324
 set trunk_spacing *2
 set trunk_layers M6-M7
 
+# the block level's own chains, on clk and apb_pclk
+set own_chains {64 65}
+
 # clock trees below the trunk, in LVT
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root BUFx12f_ASAP7_75t_L

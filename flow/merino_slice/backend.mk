@@ -29,7 +29,7 @@ $(SLICE_DIR)/scan_stitch.odb: $(SLICE_DIR)/scan_stitch.stamp
 # clock tree and repair
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/scan_stitch.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_BACKEND_TCL) $(SLICE_FLOW)/cts.tcl $(SLICE_MODES_SDC)
+	@$(STAMP) $@ $< $(SLICE_BACKEND_TCL) flow/scan_order.tcl $(SLICE_FLOW)/cts.tcl $(SLICE_MODES_SDC)
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.stamp
 	$(call run_stage,$(SLICE_FLOW)/cts.tcl,$(SLICE_DIR)/logs/cts.log,INPUT_DB=$(SLICE_DIR)/scan_stitch.odb OUTPUT_DB=$@ $(SLICE_BACKEND_ENV))

@@ -19,6 +19,71 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $reports/cts.rpt
 
+# scan chains in the order of the leaf nets, one band of leaf groups a chain
+# from the south, since the hold repair would otherwise buffer every link
+# whose capturing flip-flop hangs on a later leaf
+source $flow_dir/scan_order.tcl
+set chains {}
+set units {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set traced [trace_chain $chain]
+  lappend chains $traced
+  lassign [chain_figures [lindex $traced 1]] crossing wire longest
+  puts [format "chain %d as stitched: %d flip-flops, %d links across leaf nets, %.0f um of links, longest %.1f um" $chain [llength [lindex $traced 1]] $crossing $wire $longest]
+  lappend units {*}[chain_units [lindex $traced 1]]
+}
+
+set group_y {}
+foreach unit $units {
+  dict lappend group_y [leaf_net [lindex $unit 0]] [lindex [centre [lindex $unit 0]] 1]
+}
+set keyed {}
+foreach unit $units {
+  set ys [dict get $group_y [leaf_net [lindex $unit 0]]]
+  lappend keyed [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] [lindex [centre [lindex $unit 0]] 1] $unit]
+}
+set keyed [lsort -real -index 1 $keyed]
+set keyed [lsort -real -index 0 $keyed]
+set total [llength [concat {*}[lmap item $keyed {lindex $item 2}]]]
+
+set file [open $reports/scan_order.txt w]
+set lengths {}
+set next 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set target [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+  set band {}
+  set length 0
+  while {$length < $target && $next < [llength $keyed]} {
+    set unit [lindex $keyed $next 2]
+    lappend band $unit
+    incr length [llength $unit]
+    incr next
+  }
+  lappend lengths $length
+  lassign [lindex $chains $chain] head flops tail
+  set block [ord::get_db_block]
+  set start [centre [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
+  set end [centre [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]]
+  set ordered [concat {*}[leaf_order $band $start $end]]
+  restitch $head $ordered $tail
+  lassign [chain_figures $ordered] crossing wire longest
+  set line [format "chain %d: %d flip-flops, %d links across leaf nets, %.0f um of links, longest %.1f um" $chain [llength $ordered] $crossing $wire $longest]
+  puts $line
+  puts $file $line
+  lset chains $chain 1 $ordered
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 || $next != [llength $keyed]} {
+  fail "chain lengths $lengths leave [expr {[llength $keyed] - $next}] units over"
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set position 0
+  foreach flop [lindex $chains $chain 1] {
+    puts $file "$chain $position [$flop getName]"
+    incr position
+  }
+}
+close $file
+
 # port budgets now count from the mean clock arrival, so the constraints are
 # read again once the tree stands
 set ::clock_tree_built 1
