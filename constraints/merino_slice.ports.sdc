@@ -9,7 +9,8 @@ set core [at_mean_arrival clk]
 # operands and scan, west edge
 set west_inputs [get_ports {op_* scan_in*}]
 set_input_delay {*}$core -max 500 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+# the west strip's port buffers come first, 10 ps at FF at the earliest
+set_input_delay {*}$core -min 5 $west_inputs
 set_output_delay {*}$core -max 550 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
@@ -17,6 +18,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set edge_inputs [get_ports {casc_in_* down_in_* up_in_*}]
 set edge_outputs [get_ports {casc_out_* down_out_* up_out_*}]
 set_input_delay {*}$core -max 470 $edge_inputs
-set_input_delay {*}$core -min 0 $edge_inputs
+# the neighbouring tile's clock to output comes first, 50 ps at FF at the earliest
+set_input_delay {*}$core -min 45 $edge_inputs
 set_output_delay {*}$core -max 710 $edge_outputs
 set_output_delay {*}$core -min 0 $edge_outputs

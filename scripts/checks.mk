@@ -46,17 +46,22 @@ define verdict
 { grep -hE "^(pass|FAIL|note)|^Error|ERROR|$(2)" $(1) || true; grep -q "$(2)" $(1) || { grep -q "^FAIL" $(1) || echo "FAIL  no verdict in $(1)"; false; }; }
 endef
 
-# flat timing at SS and FF, a session each
+# flat timing at SS and FF in both modes, a session each; the fast sessions
+# also give the tile inputs' earliest arrivals against the tile's budgets
 flat-timing: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)
 	@mkdir -p $(CHECKS_DIR)/flat
 	@status=0; \
-	for corner in SS FF; do \
-	  CORNER=$$corner STAGE=$(CHECK_STAGE) SDC=constraints/merino_mac.func.sdc REPORT=$(CHECKS_DIR)/flat/$$corner.rpt \
-	  BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,$$corner) \
-	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,$$corner) \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$$corner.log 2>&1 || status=1; \
-	  $(call verdict,$(CHECKS_DIR)/flat/$$corner.log,^flat timing at $$corner: passed) || status=1; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    inputs=$(if $(filter final,$(CHECK_STAGE)),$$([ $$corner = SS ] || echo $(CHECKS_DIR)/flat/inputs_$$mode.tsv)); \
+	    env $${inputs:+BUDGETS=$$inputs} CORNER=$$corner MODE=$$mode STAGE=$(CHECK_STAGE) SDC=constraints/merino_mac.$$mode.sdc \
+	    REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,$$corner) \
+	    TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,$$corner) \
+	      $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(call verdict,$(CHECKS_DIR)/flat/$${mode}_$$corner.log,^flat timing at $$corner in $$mode: passed) || status=1; \
+	  done; \
 	done; \
+	$(if $(filter final,$(CHECK_STAGE)),scripts/input_budgets.py $(CHECKS_DIR)/flat/inputs_func.tsv $(CHECKS_DIR)/flat/inputs_shift.tsv || status=1;) \
 	exit $$status
 
 # clock insertion and skew over both levels, and the trunk and a tile's tree each at its level

@@ -31,6 +31,7 @@ if {[info exists ::env(PLACED_DB)]} {
 }
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set stage $::env(STAGE)
 if {$corner ni {SS FF}} {
   fail "corner $corner is neither SS nor FF"
@@ -123,6 +124,65 @@ foreach line [split [with_output_to_variable text {report_parasitic_annotation -
   lappend unannotated $name
 }
 
+# the earliest arrival at each tile input against the tile's reference
+# register, the register nearest the mean arrival, as the tile's own port
+# budgets count from it; the drivers are the neighbouring tile, a block
+# register or a port through the west strip
+if {[info exists ::env(BUDGETS)]} {
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(g_slice\[\d+\]\.u_slice)/} [get_full_name $pin] -> tile]} {
+      dict lappend clock_pins $tile $pin
+    }
+  }
+  set file [open $::env(BUDGETS) w]
+  puts $file "tile\tport\tdriver\tstart\tarrival_ps"
+  foreach tile $tiles {
+    set name [get_full_name $tile]
+    set middles {}
+    foreach pin [dict get $clock_pins $name] {
+      lappend middles [list [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}] $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $middles {lindex $item 0}]] / [llength $middles]}]
+    set reference [lindex [lsort -real -index 0 [lmap item $middles {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+    set early [get_property $reference arrival_min_rise]
+    foreach port [get_pins -of_objects $tile -filter "direction == input"] {
+      set port_name [get_property $port lib_pin_name]
+      if {$port_name eq "clk" || [string match scan_en* $port_name]} {
+        continue
+      }
+      set earliest inf
+      set start ""
+      set inner [get_nets -quiet [string map {[ \\[ ] \\]} $name/$port_name]]
+      foreach load [get_pins -quiet -of_objects $inner -filter "direction == input"] {
+        set path [lindex [find_timing_paths -path_delay min -through $load -group_path_count 1] 0]
+        if {$path eq ""} {
+          continue
+        }
+        foreach edge {rise fall} {
+          set at [get_property $load arrival_min_$edge]
+          if {$at ne "" && $at < $earliest} {
+            set earliest $at
+            set start [get_full_name [get_property $path startpoint]]
+          }
+        }
+      }
+      if {$start eq ""} {
+        continue
+      }
+      if {[regexp {^(g_slice\[\d+\]\.u_slice)/} $start -> driver_tile]} {
+        set driver tile
+      } elseif {[get_ports -quiet $start] ne ""} {
+        set driver port
+      } else {
+        set driver register
+      }
+      puts $file [format "%s\t%s\t%s\t%s\t%.2f" $name $port_name $driver $start [expr {$earliest - $early}]]
+    }
+  }
+  close $file
+}
+
 # slack
 proc figure {command} {
   set text [with_output_to_variable text $command; set text]
@@ -149,10 +209,10 @@ if {$stage eq "placed"} {
 set failures 0
 foreach {what wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
   if {$wns < 0} {
-    puts "FAIL  $corner $what: WNS $wns ps, TNS $tns ps"
+    puts "FAIL  $corner $mode $what: WNS $wns ps, TNS $tns ps"
     incr failures
   } else {
-    puts "pass  $corner $what: WNS $wns ps, TNS $tns ps"
+    puts "pass  $corner $mode $what: WNS $wns ps, TNS $tns ps"
   }
 }
 if {[llength $unannotated] > 0} {
@@ -162,7 +222,7 @@ if {[llength $unannotated] > 0} {
   puts "pass  every loaded net annotated"
 }
 if {$failures > 0} {
-  puts "flat timing at $corner: $failures failed, paths in $report"
+  puts "flat timing at $corner in $mode: $failures failed, paths in $report"
   exit 1
 }
-puts "flat timing at $corner: passed, paths in $report"
+puts "flat timing at $corner in $mode: passed, paths in $report"

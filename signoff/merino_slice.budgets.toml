@@ -2,7 +2,7 @@
 
 [[timing.port]]
 name = ["op_*", "scan_in*"]
-input_ns = [0.0, 0.5]
+input_ns = [0.005, 0.5]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -10,7 +10,7 @@ output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["casc_in_*", "down_in_*", "up_in_*"]
-input_ns = [0.0, 0.47]
+input_ns = [0.045, 0.47]
 
 [[timing.port]]
 name = ["casc_out_*", "down_out_*", "up_out_*"]
