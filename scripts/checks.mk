@@ -121,3 +121,23 @@ scan-report: build/merino_slice/final.odb build/merino_mac/final.odb build/merin
 	  grep -h "^hold buffers\|^links\|^longest" $(CHECKS_DIR)/scan/$$level.rpt || true; \
 	done; \
 	exit $$status
+
+# the flow's estimates against sign-off's extraction, endpoint by endpoint,
+# on the routed levels of the last whole runs; the repair margins in each
+# level's settings come from this table (make -j3 correlation)
+CORRELATION_DIR := $(CHECKS_DIR)/correlation
+CORRELATION_RUNS := $(foreach level,merino_slice merino_mac,$(foreach run,FF.func.placement FF.shift.placement SS.func.placement FF.func.global_routing FF.shift.global_routing SS.func.global_routing,$(CORRELATION_DIR)/$(level).$(run).tsv))
+correlation_word = $(word $(1),$(subst ., ,$(notdir $(basename $(2)))))
+
+.PHONY: correlation
+correlation: $(CORRELATION_RUNS)
+	@scripts/correlation.py $^ | tee $(CORRELATION_DIR)/table.txt
+
+$(CORRELATION_DIR)/%.tsv: scripts/correlation.tcl build/merino_slice/merino_slice_slow.lib build/merino_slice/merino_slice_fast.lib FORCE
+	@mkdir -p $(CORRELATION_DIR)
+	@level=$(call correlation_word,1,$@); corner=$(call correlation_word,2,$@); mode=$(call correlation_word,3,$@); \
+	LEVEL=$$level CORNER=$$corner MODE=$$mode ESTIMATE=$(call correlation_word,4,$@) DB=build/$$level/final.odb \
+	SIGNOFF_DB=$(SIGNOFF_OUT)/$$level/layout/final.odb SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/$$level/liberty \
+	SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef SDC=constraints/$$level.$$mode.sdc \
+	TILE_LIB=build/merino_slice/merino_slice_$$([ $$corner = SS ] && echo slow || echo fast).lib OUT=$@ \
+	  $(PNR_RUN) scripts/correlation.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }

@@ -35,8 +35,8 @@ check_congestion $reports/route_congestion.rpt
 
 # repair on the global routes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

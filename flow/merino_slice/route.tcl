@@ -21,8 +21,8 @@ global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 check_legal $reports/route_legal.rpt

@@ -44,9 +44,12 @@ set clock_max_slew 60
 set clock_routing_layers M4-M5
 set insertion_budget 250
 
-# timing repair, in ps
-set setup_margin 10
-set hold_margin 15
+# timing repair, in ps: the most that the flow's estimate was optimistic
+# against sign-off's extraction over the paths near zero slack (r31)
+set setup_margin 0                 ;# after the tree the estimate is pessimistic on every path
+set hold_margin 13                 ;# after the tree, 12.9 ps on a scan link
+set route_setup_margin 0           ;# on the global routes the estimate is pessimistic on every path
+set route_hold_margin 10           ;# on the global routes, 9.5 ps on a scan link
 
 # routing
 set routing_adjustment 0.25
