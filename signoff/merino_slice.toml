@@ -19,3 +19,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
+
+# area recovery of the hold repair, against 1,923.1 um2 at release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 1890
