@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r30 (release 1.0, with the release bars).
+Written by scripts/signoff_summary.py from the report.json of each whole run of r31 (both levels with --record).
 
 merino_slice
 ------------
@@ -16,7 +16,7 @@ Verdict: PASS.
      - first items
    * - lock
      - pass
-     - files: 0 of 2 locked files are missing or changed; limits: 0 locked limits files of this name are not included
+     - files: 0 of 7 locked files are missing or changed; pending: 0 pending rows are not on the locked list
    * - design
      - pass
      - keys: 0 keys missing from the design's JSON; files: 0 named files do not exist
@@ -61,16 +61,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 13334 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12719 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 52325 pins; total: 3.911 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 51106 pins; total: 3.884 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.141 % (at most 0.8), 0.987 mV at clkbuf_0__02186_ (60.21, 31.59); drop/VSS: 0.129 % (at most 0.8), 0.903 mV at clkbuf_0__02186_ (60.21, 31.32)
+     - drop/VDD: 0.13986 % (at most 0.8), 0.979 mV at clkbuf_leaf_7_clk (3.834, 36.99); drop/VSS: 0.13429 % (at most 0.8), 0.94 mV at clkbuf_0__02186_ (60.21, 31.32)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -82,16 +82,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 13332 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 13332 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 12717 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12717 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.044814 ns (at least 0), casc_in_data[3] to u_cascade_add.c1_sign$_DFF_P_/D; output_setup/func/SS: 0.16804 ns (at least 0), up_format[2][0]$_DFF_P_/QN to up_out_format[0]
+     - setup/func/SS: 0.027964 ns (at least 0), casc_in_valid to u_cascade_add.c1_sign$_DFF_P_/D; output_setup/func/SS: 0.1445 ns (at least 0), u_cascade_add.out_side[1]$_DFF_P_/QN to casc_out_tag[1]
    * - clocks
      - pass
-     - tree/func: 2184 clock pins; port_skew/func/SS/clk: 0.0068843 ns (at most 0.05555), g_bank[0].u_bank.g_vector[7].g_pair[4].pair_data[13]$_DFF_P_/CLK at 0.1517, mean 0.1449; 0 of 1610 port registers over
+     - tree/func: 2184 clock pins; port_skew/func/SS/clk: 0.0065644 ns (at most 0.05555), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1518, mean 0.1452; 0 of 1610 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst rebuffer36/A 0.2514 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17160_/Y 4.97 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst rebuffer36/A 0.2436 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17179_/Y 5.107 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -108,14 +108,14 @@ Verdict: PASS.
      - n/a
      - no macro is a hardened block with a gds and no netlist
    * - goals
-     - n/a
-     - no [[goal]] has a bound
+     - pass
+     - cell_area_um2: 1877.3 (at most 1890)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 14 figures were written to runs/signoff.csv, not compared
 
 merino_mac
 ----------
@@ -130,7 +130,7 @@ Verdict: PASS.
      - first items
    * - lock
      - pass
-     - files: 0 of 2 locked files are missing or changed; limits: 0 locked limits files of this name are not included
+     - files: 0 of 7 locked files are missing or changed; pending: 0 pending rows are not on the locked list
    * - design
      - pass
      - keys: 0 keys missing from the design's JSON; files: 0 named files do not exist
@@ -175,16 +175,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7438 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7341 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 17760 pins; total: 64.6 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 17574 pins; total: 64.76 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.78943 % (at most 1.2), 5.53 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.88786 % (at most 1.2), 6.21 mV at g_slice[14].u_slice (35.612, 659.88)
+     - drop/VDD: 0.78971 % (at most 1.2), 5.53 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.88829 % (at most 1.2), 6.22 mV at g_slice[14].u_slice (35.612, 659.88)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -196,16 +196,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7378 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7378 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7281 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7281 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.047381 ns (at least 0), pl_first to u_ctrl.u_preload.slice[3]$_DFFE_PP_/D; output_setup/func/SS: 0.33973 ns (at least 0), g_slice[15].u_slice/scan_out[2] to scan_out[62]
+     - setup/func/SS: 0.044468 ns (at least 0), casc_in_valid to g_slice[0].u_slice/casc_in_valid; output_setup/func/SS: 0.27993 ns (at least 0), g_slice[15].u_slice/scan_out[3] to scan_out[63]
    * - clocks
      - pass
-     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.013868 ns (at most 0.05555), u_ctrl.u_preload.wr_pair[0]$_DFF_P_/CLK at 0.3319, mean 0.318; 0 of 80 port registers over
+     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.015917 ns (at most 0.05555), u_ctrl.u_preload.wr_pair[1]$_DFF_P_/CLK at 0.334, mean 0.3181; 0 of 79 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1131 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04037_/Y 2.689 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1131 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04037_/Y 2.684 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -228,5 +228,5 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 15 figures were written to runs/signoff.csv, not compared
