@@ -57,12 +57,14 @@ def percentile(values, share):
     return values[max(0, math.ceil(share * len(values)) - 1)]
 
 
+# the margins of the repair after the tree and of the one on the global routes
 def settings_margins(root, level):
     path = os.path.join(root, "flow", level, "settings.tcl")
     with open(path) as file:
-        found = dict(re.findall(r"^set (setup|hold)_margin (\S+)$", file.read(), re.M))
-    if set(found) != {"setup", "hold"}:
-        fail(f"{path} gives no setup and hold margin")
+        found = {(check, "global_routing" if route else "placement"): value
+                 for route, check, value in re.findall(r"^set (route_)?(setup|hold)_margin (\S+)(?:\s*;#.*)?$", file.read(), re.M)}
+    if len(found) != 4:
+        fail(f"{path} gives no setup and hold margins after the tree and on the global routes")
     return found
 
 
@@ -95,6 +97,6 @@ for path, ((level, corner, mode, estimate), rows) in zip(args.tables, tables):
 print()
 print(f"{'level':12} {'check':6} {'stage':15} {'proposed':>8} {'settings':>8}   driven by")
 for (level, check, estimate), (margin, sources) in sorted(margins.items(), key=lambda item: (item[0][:2], list(STAGE).index(item[0][2]))):
-    current = settings_margins(root, level)[check]
+    current = settings_margins(root, level)[(check, estimate)]
     source = ", ".join(sources) if margin > 0 else "none, the estimate is not optimistic"
     print(f"{level:12} {check:6} {STAGE[estimate]:15} {margin:8} {current:>8}   {source}")

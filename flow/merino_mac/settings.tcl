@@ -46,11 +46,11 @@ set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 20
 
 # timing repair, in ps: the most that the flow's estimate was optimistic
-# against sign-off's extraction over the paths near zero slack (r31)
+# against sign-off's extraction over the paths near zero slack (r29, r31)
 set setup_margin 2                 ;# after the tree, 1.3 ps on an input port path
 set hold_margin 11                 ;# after the tree, 10.4 ps between flip-flops
 set route_setup_margin 0           ;# on the global routes the estimate is pessimistic on every path
-set route_hold_margin 8            ;# on the global routes, 7.4 ps between flip-flops
+set route_hold_margin 10           ;# on the global routes, 9.3 ps on an input port path
 
 # routing
 set route_threads 4

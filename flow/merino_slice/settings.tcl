@@ -45,7 +45,7 @@ set clock_routing_layers M4-M5
 set insertion_budget 250
 
 # timing repair, in ps: the most that the flow's estimate was optimistic
-# against sign-off's extraction over the paths near zero slack (r31)
+# against sign-off's extraction over the paths near zero slack (r29, r31)
 set setup_margin 0                 ;# after the tree the estimate is pessimistic on every path
 set hold_margin 13                 ;# after the tree, 12.9 ps on a scan link
 set route_setup_margin 0           ;# on the global routes the estimate is pessimistic on every path
