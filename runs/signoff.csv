@@ -1,19 +1,19 @@
 name,figure,value
 merino_mac,bench_cycles,3487
 merino_mac,bench_macs_per_cycle,160
-merino_mac,cell_area_um2,542.726
+merino_mac,cell_area_um2,542.988
 merino_mac,core_area_um2,51037.9
 merino_mac,die_area_um2,51037.9
 merino_mac,excepted_endpoints,64
 merino_mac,exceptions,10
-merino_mac,hold_slack_ns,0.009429
+merino_mac,hold_slack_ns,0.010527
 merino_mac,max_delays_ns,1.111
 merino_mac,period_ns,1.111
-merino_mac,power_mw,64.7619
-merino_mac,setup_slack_ns,0.044468
+merino_mac,power_mw,64.2834
+merino_mac,setup_slack_ns,0.044759
 merino_mac,synth_cells,1961
 merino_mac,timed_endpoints,7826
-merino_mac,wire_length_um,20220.9
+merino_mac,wire_length_um,20230.2
 merino_slice,bench_cycles,3487
 merino_slice,bench_macs_per_cycle,160
 merino_slice,cell_area_um2,1877.32

@@ -175,16 +175,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7341 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7342 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 17574 pins; total: 64.76 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 17576 pins; total: 64.28 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.78971 % (at most 1.2), 5.53 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.88829 % (at most 1.2), 6.22 mV at g_slice[14].u_slice (35.612, 659.88)
+     - drop/VDD: 0.78371 % (at most 1.2), 5.49 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.88143 % (at most 1.2), 6.17 mV at g_slice[13].u_slice (35.612, 614.52)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -196,13 +196,13 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7281 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7281 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7282 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7282 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.044468 ns (at least 0), casc_in_valid to g_slice[0].u_slice/casc_in_valid; output_setup/func/SS: 0.27993 ns (at least 0), g_slice[15].u_slice/scan_out[3] to scan_out[63]
+     - setup/func/SS: 0.044759 ns (at least 0), casc_in_valid to g_slice[0].u_slice/casc_in_valid; output_setup/func/SS: 0.2796 ns (at least 0), g_slice[15].u_slice/scan_out[3] to scan_out[63]
    * - clocks
      - pass
-     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.015917 ns (at most 0.05555), u_ctrl.u_preload.wr_pair[1]$_DFF_P_/CLK at 0.334, mean 0.3181; 0 of 79 port registers over
+     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.015997 ns (at most 0.05555), u_ctrl.u_preload.wr_pair[1]$_DFF_P_/CLK at 0.3338, mean 0.3178; 0 of 79 port registers over
    * - electrical
      - pass
      - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1131 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04037_/Y 2.684 fF (at most 23.04)

@@ -17,7 +17,7 @@ lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/meri
 # edges and VDD pads at their middles and over the control region, and each
 # pad feeds its strap every 2 um along its length
 [power]
-macro_mw.merino_slice = 3.91       # the tile's own sign-off run, its workload at TT
+macro_mw.merino_slice = 3.88       # the tile's own sign-off run, its workload at TT
 # begin feed points
 # generated from the feed pattern by python3 scripts/power_sources.py signoff/merino_mac.toml
 # and checked with --check, so change the pattern in the script rather than these lists
