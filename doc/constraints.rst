@@ -52,7 +52,7 @@ Port budgets count from the mean clock arrival at the registers.
      - 5000
 
 The scan ports carry the west edge's budgets, except chain 65, which
-runs on ``apb_pclk``. All minimum delays are 0.
+runs on ``apb_pclk``. All minimum delays at the block's ports are 0.
 
 Exceptions
 ----------
@@ -128,6 +128,59 @@ cascade output comes straight from a register, so this holds. The control
 chains use the same rule towards the control region and the low channel,
 where the block level times the rest of the path through the tile's
 timing views.
+
+Tile input hold budgets
+-----------------------
+
+Every tile input has a driver in the block that adds delay after the
+clock edge, so the tile's minimum input delays are not 0. They are taken
+from the earliest arrival at each tile input in the routed block at FF,
+counted like the tile's own budgets from the tile's reference register,
+less a margin of 5 ps. The block's own port budgets are the
+specification's and keep their minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins
+     - driver the budget is taken from
+     - earliest arrival (r30)
+     - minimum budget
+   * - ``op_*``, ``scan_in``
+     - block port, through the west strip's port buffer
+     - 10.0 ps
+     - 5 ps
+   * - ``casc_in_*``
+     - neighbouring tile's register and output buffer
+     - 50.0 ps
+     - 45 ps
+   * - ``down_in_*``
+     - neighbouring tile
+     - 54.8 ps
+     - 45 ps
+   * - ``up_in_*``
+     - neighbouring tile
+     - 65.8 ps
+     - 45 ps
+
+The arrival from a neighbouring tile follows from the tile's fast timing
+view. Its fastest clock to ``casc_out_*`` is 130.0 ps at the view's
+smallest slew and load, and the tile's reference register is clocked about
+75 ps after its clock pin at FF, so with the early derate 45 to 50 ps
+remain. The margin covers the difference between the view and the routed
+tile, the skew between neighbouring tiles' clock pins, and the change of
+the trees, the strip and the tiles' output paths from one build to the
+next. The edge inputs of the end tiles have other drivers: tile 0's
+``casc_in_*`` comes from the block's pins through the cascade entry
+(12.0 ps), its ``up_in_*`` from the entry's registers and tile 15's
+``down_in_*`` from the control region's. The tile's hold requirement at
+those pins is then met by the block's own hold repair, which times the
+tile by its fast view.
+
+``make flat-timing`` writes the earliest arrival at every tile input of the
+final layouts, in both modes, and fails where an input falls below its
+minimum budget from the driver that the budget is taken from
+(``scripts/input_budgets.py``).
 
 The tile's timing views are written from a variant of its function mode
 constraints that has no input drivers, because the view would otherwise

@@ -24,7 +24,7 @@ assigned by their names and every other cell by the registers that most
 of its fan-out reaches. Operands enter on the west edge beside the weight
 banks and flow east through decode and multiply, alignment and reduction
 and conversion, and the cascade adder takes the band along the east edge
-(r29, drawn by ``flow/pictures.py``, ``make pictures``).
+(r31, drawn by ``flow/pictures.py``, ``make pictures``).
 
 All sizes below are in micrometres. Rows are 0.27 um high and sites
 0.054 um wide.
@@ -133,6 +133,48 @@ keeps its name and its clock, data and output nets, and its scan enable is
 joined to ``scan_en``. The scan input stays open until the chains are
 stitched by location after the first global placement. SDFHx1 has only an
 inverted output, so every chain inverts at each stage.
+
+Scan order
+----------
+
+A scan link between flip-flops on different leaf nets of the clock tree
+sees the skew between the two leaves in shift mode, and a capturing
+flip-flop on a later leaf then needs a hold buffer. The leaf nets exist
+only once the tree is built, and the tree builder groups the flip-flops of
+a clock gate and of the free clock by location, not by chain. The chains
+are therefore stitched by location after placement, which gives the ports
+their buffers and the first repair real nets, and ordered again right
+after the tree and before the timing repair, by leaf net.
+
+Each chain is traced from its ``scan_in`` port to its ``scan_out`` port and
+joined again in the new order. In the tile the flip-flops of all four
+chains are sorted by the mean height of their leaf group and cut into four
+bands of 546, chain 0 at the south. Inside a band the leaf groups follow a
+short path from the chain's input pin to its output pin, and the
+flip-flops of each group follow a short path from where the last group
+ended towards the next one. The block level orders chains 64 and 65 the
+same way, each on its own, and the stages of a synchronizer stay together
+in order. Ports, clocks and lengths do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (r31)
+     - stitched by location
+     - ordered by leaf net
+   * - tile links across leaf nets
+     - 1,265 of 2,180
+     - 108 of 2,180
+   * - tile link wire, centre to centre
+     - 3,034 um, longest 19.0 um
+     - 4,248 um, longest 37.4 um
+   * - block-level links across leaf nets
+     - 165 of 490
+     - 20 of 490
+
+The longest link of the block, about 730 um, joins the control region to
+the cascade entry's flip-flops in the low channel in either order, since
+chain 64 holds both.
 
 Block outline
 -------------
@@ -264,7 +306,7 @@ flat with the tiles' netlists and parasitics.
 .. image:: images/merino_mac_clock_trunk.png
    :width: 100%
 
-The clock trunk of r29 with north to the right, the west strip drawn forty
+The clock trunk of r31 with north to the right, the west strip drawn forty
 times wider than the rest of the block. The ``clk`` port at mid-height
 feeds the root buffer, and three more levels of buffers, each midway
 between the tile pins that it serves, reach every tile's clock pin.
@@ -351,6 +393,78 @@ with an error on any of these:
 * an illegal placement,
 * a supply pin without a net, or a supply grid in more than one piece.
 
+Repair margins
+--------------
+
+Each level repairs timing twice: after the clock tree, with wires
+estimated from placement, and on the global routes. Each repair keeps a
+margin of slack in hand against the difference between its estimate and
+sign-off's extraction. The margin covers only that difference, since the
+constraints already carry the locked uncertainty and derates.
+
+The margins come from ``make -j3 correlation``, which times every endpoint
+of a routed level at FF for hold and at SS for setup, once with the
+flow's estimate on the routed netlist and once with sign-off's parasitics
+and database, and sums the differences by path class over the endpoints
+within 50 ps (hold) or 100 ps (setup) of zero. A margin is the largest
+difference by which the estimate was optimistic in any class, in either
+mode and on any of the measured layouts, rounded up to the next
+picosecond. Those were release 1.0 (r29), the tile with its chains
+reordered, and both levels of r31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, repair
+     - class that binds
+     - 99th percentile
+     - largest
+     - margin
+   * - tile, hold after the tree
+     - scan link (r29)
+     - 4.1 ps
+     - 12.9 ps
+     - 13 ps
+   * - tile, hold on the global routes
+     - scan link (r29)
+     - 4.1 ps
+     - 9.5 ps
+     - 10 ps
+   * - tile, setup at both
+     - none
+     - below 0
+     - -1.0 ps
+     - 0
+   * - block, hold after the tree
+     - flip-flop to flip-flop (r29)
+     - 7.0 ps
+     - 10.4 ps
+     - 11 ps
+   * - block, hold on the global routes
+     - input port (r31)
+     - 6.7 ps
+     - 9.3 ps
+     - 10 ps
+   * - block, setup after the tree
+     - input port (r29)
+     - 1.3 ps
+     - 1.3 ps
+     - 2 ps
+   * - block, setup on the global routes
+     - none
+     - below 0
+     - -1.3 ps
+     - 0
+
+The estimate is optimistic for hold because it puts more capacitance on
+short nets than the extraction does, which delays the launching
+flip-flop's output, and it is pessimistic for setup at the tile on every
+path near zero. The few endpoints that bind lie far out in their class, so
+the margins sit well above its 99th percentile. On the block's operand
+inputs the estimate on the global routes came out about 5 ps optimistic
+throughout in r31, once the block's hold repair had sized their port
+buffers up, and the block's margin there went from 8 to 10 ps.
+
 Utilization
 -----------
 
@@ -382,10 +496,11 @@ that they take. Both are measured at placement.
      - 0
 
 Slacks are with ideal clocks, before the clock tree. After the back end
-the tile stands at 64.6% and the block at 61.3% over both levels, because
-hold repair added about 740 buffers a tile, mostly on scan links, and every
-tile port got a buffer. The 58% target holds at placement, and the die
-area goal of the Block outline section carries it at sign-off.
+the tile stands at 63.1% and the block at 59.9% over both levels (r31),
+because every tile port got a buffer and the repair added about 130 hold
+buffers a tile, most of them on operand inputs. The 58% target holds at
+placement, and the die area goal of the Block outline section carries it
+at sign-off.
 
 Floorplan check
 ---------------

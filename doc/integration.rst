@@ -157,8 +157,10 @@ loads. The figures below are the late clock arrivals at the clock pins of
 every flip-flop, tiles included, counted from the input of the
 ``BUFx4_ASAP7_75t_R`` that drives the pin, under the function mode
 constraints with their 5% derate. They were measured flat on the layouts
-of r29, with sign-off's final netlists and parasitics of both levels.
-The hand-off set's own extraction gives figures up to 2.6 ps lower.
+of r31, with sign-off's final netlists and parasitics of both levels, by
+``make clock-insertion`` at SS and by the same script at FF in a session of
+its own. On the layouts of r29 the hand-off set's own extraction gave
+figures up to 2.6 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -172,31 +174,33 @@ The hand-off set's own extraction gives figures up to 2.6 ps lower.
    * - ``clk``
      - SS
      - 35,373
-     - 331.6 ps
-     - 357.0 ps
-     - 25.4 ps
+     - 332.8 ps
+     - 359.0 ps
+     - 26.2 ps
    * - ``clk``
      - FF
      - 35,373
-     - 211.9 ps
-     - 228.2 ps
-     - 16.2 ps
+     - 211.7 ps
+     - 229.0 ps
+     - 17.4 ps
    * - ``apb_pclk``
      - SS
      - 63
-     - 55.7 ps
-     - 57.7 ps
-     - 2.1 ps
+     - 56.1 ps
+     - 57.9 ps
+     - 1.9 ps
    * - ``apb_pclk``
      - FF
      - 63
-     - 31.8 ps
-     - 34.2 ps
-     - 2.4 ps
+     - 31.4 ps
+     - 33.2 ps
+     - 1.8 ps
 
-The driver accounts for 12.1 ps of the ``clk`` figures at SS and 5.4 ps
-at FF. With the early derate the earliest ``clk`` arrival is 283.4 ps at
-SS and 181.6 ps at FF. The models give ``clk`` a pin capacitance of
+On the layouts of r29 the driver accounted for 12.1 ps of the ``clk``
+figures at SS and 5.4 ps at FF, and with the early derate the earliest
+``clk`` arrival was 283.4 ps at SS and 181.6 ps at FF. These were not
+measured again on r31, whose tile tree (168.0 ps) and trunk (193.8 ps,
+194.1 ps in r29) barely moved. The models give ``clk`` a pin capacitance of
 2.84 fF at SS and 3.30 fF at FF. The insertion at every flip-flop is
 limited to 595 ps at SS and the skew to 100 ps (Specification, "Clock
 insertion").
@@ -348,8 +352,10 @@ on the rising edge of ``apb_pclk``, so the two clocks need no phase
 relation during shift either. The scan flip-flops have only an inverted
 output, so every stage inverts. A tile's chains give their pattern out as
 it was shifted in, and chains 64 and 65, with an odd number of stages,
-give it out inverted. The scan ports take the budgets of the port timing
-table in both modes. ``make scan-shift`` shifts a pattern through every
+give it out inverted. Inside each chain the flip-flops follow the leaf
+nets of the clock tree (Floorplan, "Scan order"), so the order differs
+from release 1.0 and is read from the hand-off netlists. The scan ports
+take the budgets of the port timing table in both modes. ``make scan-shift`` shifts a pattern through every
 chain at 100 MHz on the routed netlists of both levels.
 
 Hand-off set

@@ -284,7 +284,8 @@ counted in the routed block's netlist.
      - 1,958
    * - block, placed and routed
      - about 313,000
-     - 200,819, of which 4,467 at the block level and 12,272 in each tile
+     - 190,901, of which 4,373 at the block level and 11,658 in each tile
+       (r31; 200,819 in release 1.0)
 
 Clock insertion
 ---------------

@@ -191,3 +191,14 @@ level in um2, macros excluded.
      - 0 judged markers
      - 522
      - ``r30_release_1_0.rst``
+   * - r31
+     - both levels, hold repair area recovery
+     - whole sign-off of both levels with ``--record``, passed; every own
+       check passed
+     - +28.0 (tile), +44.8 (block), +19.2 (flat)
+     - 0
+     - +12.6 (tile), +10.5 (block), +4.7 (flat)
+     - 0
+     - 0 judged markers
+     - 1,877 (tile), 543 (block)
+     - ``r31_hold_area.rst``

@@ -12,9 +12,10 @@ survivors. Two were answered with better tests: the ``special`` run now
 sweeps a special operand and a special weight through every slice and
 lane and a leading one through positions 0 to 29 of the sum in every
 slice, and the case list holds an E5M2 infinity weight in every lane. The
-tile's draw then catches 28 of 30 and 19 of 20 (``signoff run
-signoff/merino_slice.toml --only mutants``, 212 s on four cores). Neither
-of the two that survive can change an output of the block:
+tile's draw of this run, r27, then caught 28 of 30 and 19 of 20
+(``signoff run signoff/merino_slice.toml --only mutants``, 212 s on four
+cores). Neither of the two that survived can change an output of the
+block:
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +36,8 @@ of the two that survive can change an output of the block:
        repeat a write that has already landed. The only place where the
        difference shows is tile 0's ``down_out_wr_*``, which the block
        leaves unconnected.
+
+Each whole run of the tile draws again. The draws of r28, r29 and the
+release run r30 caught 29 of 30 and 19 of 20. In r30 the survivors were
+these two mutants, the first in the draw over all modules and the second
+in the control draw. r31 gives its own draw.
