@@ -202,3 +202,14 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,877 (tile), 543 (block)
      - ``r31_hold_area.rst``
+   * - r32
+     - both levels, release 1.1 (``8e185ce``)
+     - ``make signoff`` with the release bars from a clean clone, 14 of
+       14 checks passed, SIGNOFF PASS at both levels
+     - +28.0 (tile), +44.8 (block), +19.2 (flat)
+     - 0
+     - +12.6 (tile), +10.5 (block), +4.7 (flat)
+     - 0
+     - 0 judged markers
+     - 1,877 (tile), 543 (block)
+     - ``r32_release_1_1.rst``

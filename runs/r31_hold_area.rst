@@ -27,7 +27,7 @@ the order of the leaf nets (Floorplan, "Scan order"). The tile's links
 across leaf nets fell to 108 and its hold buffers on scan links to 9. The
 longest link is 37.4 um between pin centres (38 um of routed wire), against
 19.0 um before, and the links take 4,248 um in all instead of 3,034 um.
-At the block level 20 of 490 links cross leaf nets (165 before).
+At the block level 20 of 490 links cross leaf nets (163 in r29).
 
 Repair margins
 --------------
