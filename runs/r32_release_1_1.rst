@@ -66,8 +66,8 @@ for its first 22 minutes. Every check passed.
 
 ``signoff/pending`` is empty, so the release bars had no open item to
 fail. Every figure lies within its bound of r31, whose figures
-``runs/signoff.csv`` holds, and ``runs/signoff_excerpts.rst`` shows the
-first items of every check of this run.
+``runs/signoff.csv`` holds. ``runs/signoff_excerpts.rst`` shows the first
+items of every check of the r31 runs, whose figures this run repeated.
 
 The clone had no folder of locked files beside it, so ``lock`` had
 nothing to compare there and read N/A. ``signoff lock`` in the working

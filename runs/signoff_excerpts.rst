@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r32 (release 1.1, with the release bars).
+Written by scripts/signoff_summary.py from the report.json of each whole run of r31 (both levels with --record, the block's second run).
 
 merino_slice
 ------------
@@ -15,8 +15,8 @@ Verdict: PASS.
      - result
      - first items
    * - lock
-     - n/a
-     - there is no ../shared/lock, so nothing was compared
+     - pass
+     - files: 0 of 7 locked files are missing or changed; pending: 0 pending rows are not on the locked list
    * - design
      - pass
      - keys: 0 keys missing from the design's JSON; files: 0 named files do not exist
@@ -114,8 +114,8 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 14 figures were written to runs/signoff.csv, not compared
 
 merino_mac
 ----------
@@ -129,8 +129,8 @@ Verdict: PASS.
      - result
      - first items
    * - lock
-     - n/a
-     - there is no ../shared/lock, so nothing was compared
+     - pass
+     - files: 0 of 7 locked files are missing or changed; pending: 0 pending rows are not on the locked list
    * - design
      - pass
      - keys: 0 keys missing from the design's JSON; files: 0 named files do not exist
@@ -228,5 +228,5 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - pass
-     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
+     - n/a
+     - 15 figures were written to runs/signoff.csv, not compared
