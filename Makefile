@@ -18,8 +18,8 @@ $(error the design JSON files give no RTL)
 endif
 
 # constraints that synthesis reads
-SDC_merino_mac := $(addprefix constraints/,merino_mac.func.sdc merino_mac.ports.sdc merino_margins.sdc merino_drivers.sdc)
-SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.ports.sdc merino_margins.sdc merino_drivers.sdc)
+SDC_merino_mac := $(addprefix constraints/,merino_mac.func.sdc merino_mac.ports.sdc merino_margins.sdc merino_drivers.sdc merino_period.sdc)
+SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.ports.sdc merino_margins.sdc merino_drivers.sdc merino_period.sdc)
 
 # the layout's targets; it may set EARLY_<level> to a placed DEF and add prerequisites to check
 -include flow/layout.mk
@@ -92,13 +92,13 @@ check-design:
 # and the hand-off set with its model check and the two-block stack
 .PHONY: signoff
 signoff:
-	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff flat-timing clock-insertion scan-shift scan-report slvt-share fourstate check-floorplan \
+	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing clock-insertion scan-shift scan-report slvt-share fourstate check-floorplan \
 	  handoff check-handoff-paths check-models stack-timing stack-seam
 
 # the block's feed points against the pattern that the integration notes give
 .PHONY: check-power-feed
 check-power-feed:
-	python3 scripts/power_sources.py signoff/merino_mac.toml --check
+	python3 scripts/power_sources.py signoff/merino_mac.common.toml --check
 
 # the reference model against its exact cross-check
 model-check:

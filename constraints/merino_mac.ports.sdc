@@ -58,20 +58,20 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[65]}]
 
 # resets
 # rst_n is asynchronous at the pin and reaches only its synchronizer, so it is bounded to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer takes rst_n at any time, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is asynchronous at the pin and reaches only its synchronizer, so it is bounded like rst_n
-set_max_delay 1111 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_presetn]
 # the synchronizer takes apb_presetn at any time, so it has no hold check
 set_false_path -hold -from [get_ports apb_presetn]
 
 # crossings
 # clk and apb_pclk are asynchronous, and each path between them ends at a synchronizer or at the handshake's
 # holding register, which the core samples only after the synchronized request has toggled
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # the same bound from apb_pclk to clk
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # the receiving register takes a crossing at any time, so there is no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # no hold check from apb_pclk to clk either

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] merino_period.sdc]
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 

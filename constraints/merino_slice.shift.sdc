@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] merino_period.sdc]
 create_clock -name clk -period 10000 [get_ports clk]
 
 # scan_en is high for the whole shift, so every chain shifts and every clock gate is open

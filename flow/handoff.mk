@@ -32,7 +32,7 @@ handoff: $(HANDOFF_FILES)
 # from the slow session
 
 VIEWS_TCL := $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl $(MAC_FLOW)/views.tcl
-VIEWS_SDC := constraints/merino_mac.views.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc
+VIEWS_SDC := constraints/merino_mac.views.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc
 VIEWS_ENV := INPUT_DB=$(HANDOFF_MAC_DIR)/final.odb
 TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/merino_slice_$(corner).lib)
 
@@ -51,7 +51,7 @@ $(HANDOFF_DIR)/merino_mac_typical.lib $(HANDOFF_DIR)/merino_mac_fast.lib: $(HAND
 
 # constraints of each mode, with the port budgets resolved against the routed clock tree
 
-MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
+MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
 
 $(HANDOFF_DIR)/modes.stamp: $(HANDOFF_MAC_DIR)/final.odb $(HANDOFF_SLICE_DIR)/merino_slice_slow.lib FORCE
 	@mkdir -p $(dir $@)

@@ -15,9 +15,9 @@ SLICE_FLOW := flow/merino_slice
 MAC_FLOW := flow/merino_mac
 FLOW_COMMON := flow/common.tcl
 
-SLICE_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
-SLICE_VIEWS_SDC := constraints/merino_slice.views.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc
-MAC_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
+SLICE_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
+SLICE_VIEWS_SDC := constraints/merino_slice.views.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc
+MAC_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
 
 # a stage script with its log and its inputs and outputs named in the environment
 define run_stage

@@ -23,7 +23,7 @@ CONTROL_PAD_MIDDLE = 735.0
 BEGIN = "# begin feed points"
 END = "# end feed points"
 NOTE = [
-    "# generated from the feed pattern by python3 scripts/power_sources.py signoff/merino_mac.toml",
+    "# generated from the feed pattern by python3 scripts/power_sources.py signoff/merino_mac.common.toml",
     "# and checked with --check, so change the pattern in the script rather than these lists",
 ]
 
@@ -116,7 +116,7 @@ def compare(path):
 
 def main():
     parser = argparse.ArgumentParser(description="writes or checks the block's supply feed points in its sign-off configuration")
-    parser.add_argument("configuration", nargs="?", default="signoff/merino_mac.toml")
+    parser.add_argument("configuration", nargs="?", default="signoff/merino_mac.common.toml")
     parser.add_argument("--check", action="store_true", help="compare the file with the pattern and write nothing")
     arguments = parser.parse_args()
     path = arguments.configuration

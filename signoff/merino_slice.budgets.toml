@@ -1,4 +1,5 @@
-# the tile's port budgets, the same in both modes
+# the tile's port budgets, the same in both modes and both speed grades; the
+# edge outputs' budget follows the period, so each grade's configuration sets it
 
 [[timing.port]]
 name = ["op_*", "scan_in*"]
@@ -11,10 +12,6 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = ["casc_in_*", "down_in_*", "up_in_*"]
 input_ns = [0.045, 0.47]
-
-[[timing.port]]
-name = ["casc_out_*", "down_out_*", "up_out_*"]
-output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = ["*"]

@@ -1,3 +1,4 @@
+# the 900 MHz mission: the layout is built for the faster grade and timed here at 1111 ps
 include = ["signoff/merino_slice.limits.toml", "signoff/merino_slice.budgets.toml"]
 design = "designs/merino_slice.json"
 
@@ -9,10 +10,18 @@ gds = "build/merino_slice/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/merino_slice.func.sdc"]
+vars = { CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/merino_slice.shift.sdc"]
+vars = { CORE_PERIOD = "1111" }           # the edge outputs' budget follows the period
+
+# the abutment rule at this period: in + out >= P - U + M = 1111 - 33 + 100 ps,
+# with 470 ps on the edge inputs
+[[timing.port]]
+name = ["casc_out_*", "down_out_*", "up_out_*"]
+output_ns = [0.0, 0.71]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -6,12 +6,12 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 MAC_SIGNOFF_JOBS ?= 8
 
-MAC_MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
+MAC_MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
 MAC_BACKEND_TCL := $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl
 MAC_TILE_TIMING := $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_fast.lib
 MAC_BACKEND_ENV := TILE_LEF=$(SLICE_DIR)/merino_slice.lef TILE_LIB_SLOW=$(SLICE_DIR)/merino_slice_slow.lib TILE_LIB_FAST=$(SLICE_DIR)/merino_slice_fast.lib SDC_DIR=constraints REPORT_DIR=$(MAC_DIR)/reports
 
-.PHONY: mac-backend mac-timing mac-signoff
+.PHONY: mac-backend mac-timing mac-signoff mac-signoff-g1067 mac-timing-g1067
 
 mac-backend: $(MAC_DIR)/final.gds
 
@@ -58,3 +58,10 @@ mac-timing: $(MAC_DIR)/final.def
 
 mac-signoff: $(MAC_DIR)/final.gds
 	$(SIGNOFF) run signoff/merino_mac.toml $(SIGNOFF_FLAGS) -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac
+
+# the same layout at the 1,066.7 MHz grade, after the tile's run at that grade
+mac-signoff-g1067: $(MAC_DIR)/final.gds
+	$(SIGNOFF) run signoff/merino_mac_g1067.toml $(SIGNOFF_FLAGS) -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac_g1067
+
+mac-timing-g1067: $(MAC_DIR)/final.def
+	$(SIGNOFF) run signoff/merino_mac_g1067.toml --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing_g1067

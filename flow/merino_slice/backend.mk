@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 # --release or --record (never both) for a whole run: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-SLICE_MODES_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.shift.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_drivers.sdc
+SLICE_MODES_SDC := constraints/merino_slice.func.sdc constraints/merino_slice.shift.sdc constraints/merino_slice.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
 SLICE_BACKEND_TCL := $(FLOW_COMMON) $(SLICE_FLOW)/settings.tcl
 SLICE_BACKEND_ENV := SDC_DIR=constraints REPORT_DIR=$(SLICE_DIR)/reports
 
@@ -14,7 +14,7 @@ ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 ASAP7_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ASAP7_LAYERS := $(ASAP7_DIR)/KLayout/asap7.lyt
 
-.PHONY: slice-backend slice-signoff slice-timing
+.PHONY: slice-backend slice-signoff slice-timing slice-signoff-g1067 slice-timing-g1067
 
 slice-backend: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
 
@@ -73,3 +73,10 @@ slice-signoff: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
 
 slice-timing: $(SLICE_DIR)/final.def
 	$(SIGNOFF) run signoff/merino_slice.toml --only slack,electrical -j 8 --out build/signoff/slice_timing
+
+# the same layout at the 1,066.7 MHz grade
+slice-signoff-g1067: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
+	$(SIGNOFF) run signoff/merino_slice_g1067.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/merino_slice_g1067
+
+slice-timing-g1067: $(SLICE_DIR)/final.def
+	$(SIGNOFF) run signoff/merino_slice_g1067.toml --only slack,electrical -j 8 --out build/signoff/slice_timing_g1067

@@ -1,0 +1,39 @@
+# the 1,066.7 MHz speed grade: the same layout as merino_slice.toml, timed at 937.5 ps
+include = ["signoff/merino_slice.limits.toml", "signoff/merino_slice.budgets.toml"]
+design = "designs/merino_slice.json"
+
+[files]
+synth = "build/merino_slice/synth.v"
+def = "build/merino_slice/final.def"
+gds = "build/merino_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merino_slice.func.sdc"]
+vars = { CORE_PERIOD = "937.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merino_slice.shift.sdc"]
+vars = { CORE_PERIOD = "937.5" }           # the edge outputs' budget follows the period
+
+# the abutment rule at this period: in + out >= P - U + M = 937.5 - 33 + 100 ps,
+# with 470 ps on the edge inputs
+[[timing.port]]
+name = ["casc_out_*", "down_out_*", "up_out_*"]
+output_ns = [0.0, 0.535]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
+
+# area recovery of the hold repair, against 1,923.1 um2 at release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 1890
+
+[[goal]]
+figure = "period_ns"
+max = 0.9375
