@@ -72,10 +72,11 @@ Slice tile
    * - decode and multiply
      - S1
      - element decode by format, weight read, ten exact significand
-       products and exponent sums
+       products and exponent sums, and the maximum exponent over nonzero
+       products as a tree of pairwise compares four deep
    * - alignment and reduction
      - S2 to S4
-     - maximum exponent over nonzero products, ten right shifts with
+     - ten right shifts by the difference to the maximum exponent, with
        truncation and sign, a 10-to-2 carry-save tree and the final adder
    * - conversion
      - S5, S6

@@ -77,16 +77,28 @@ module merino_product_path
     assign lane_special[lane] = operand_special | weight_special;
   end
 
-  // maximum exponent
-  logic [EXPONENT_WIDTH-1:0] exponent_max;
+  // maximum exponent, as a tree of pairwise maxima four compares deep: ten
+  // lanes, then five pairs, two groups of four and the fifth pair. A chain of
+  // ten compares was the tile's latest path at the 1,066.7 MHz grade.
+  function automatic logic [EXPONENT_WIDTH-1:0] larger(input logic [EXPONENT_WIDTH-1:0] a,
+                                                       input logic [EXPONENT_WIDTH-1:0] b);
+    return (a > b) ? a : b;
+  endfunction
 
-  always_comb begin
-    exponent_max = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (exponent[lane] > exponent_max)
-        exponent_max = exponent[lane];
-    end
+  if (LANES != 10) begin : g_lanes_unexpected
+    $error("the exponent maximum is written for ten lanes");
   end
+
+  logic [4:0][EXPONENT_WIDTH-1:0] pair_max;
+  logic [1:0][EXPONENT_WIDTH-1:0] group_max;
+  logic [EXPONENT_WIDTH-1:0]      exponent_max;
+
+  for (genvar pair = 0; pair < 5; pair++) begin : g_pair_max
+    assign pair_max[pair] = larger(exponent[2*pair], exponent[2*pair+1]);
+  end
+  assign group_max[0] = larger(pair_max[0], pair_max[1]);
+  assign group_max[1] = larger(pair_max[2], pair_max[3]);
+  assign exponent_max = larger(larger(group_max[0], group_max[1]), pair_max[4]);
 
   // scale less 2B and 28, which lies in -62 to 223 and takes one bit less than the exponent
   logic [OFFSET_WIDTH-2:0] scale_offset;
