@@ -141,3 +141,18 @@ $(CORRELATION_DIR)/%.tsv: scripts/correlation.tcl build/merino_slice/merino_slic
 	SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef SDC=constraints/$$level.$$mode.sdc \
 	TILE_LIB=build/merino_slice/merino_slice_$$([ $$corner = SS ] && echo slow || echo fast).lib OUT=$@ \
 	  $(PNR_RUN) scripts/correlation.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+
+# worst setup path of each class at SS, on the databases of a stage of both
+# levels (PATH_STAGE = place, cts or final), the block on the tile's views
+PATH_STAGE ?= cts
+.PHONY: path-classes
+path-classes: build/merino_slice/$(PATH_STAGE).odb build/merino_mac/$(PATH_STAGE).odb build/merino_slice/merino_slice_slow.lib build/merino_slice/merino_slice_fast.lib
+	@mkdir -p $(CHECKS_DIR)/paths
+	@status=0; \
+	for level in merino_slice merino_mac; do \
+	  env LEVEL=$$level DB=build/$$level/$(PATH_STAGE).odb REPORT=$(CHECKS_DIR)/paths/$${level}_$(PATH_STAGE).txt SDC_DIR=constraints \
+	    TREE=$(if $(filter place,$(PATH_STAGE)),0,1) TILE_LIB_SLOW=build/merino_slice/merino_slice_slow.lib TILE_LIB_FAST=build/merino_slice/merino_slice_fast.lib \
+	    $(PNR_RUN) scripts/path_classes.tcl > $(CHECKS_DIR)/paths/$${level}_$(PATH_STAGE).log 2>&1 || status=1; \
+	  grep -E '^FAIL' $(CHECKS_DIR)/paths/$${level}_$(PATH_STAGE).log || cat $(CHECKS_DIR)/paths/$${level}_$(PATH_STAGE).txt; \
+	done; \
+	exit $$status
