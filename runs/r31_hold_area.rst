@@ -71,9 +71,10 @@ tile at the 3.88 mW of the tile's own run (3.91 mW before). The block was
 rebuilt and signed off again with ``--record`` (``make mac-signoff
 SIGNOFF_FLAGS=--record``), and the own checks ran again on the final
 files. The tile was rebuilt by the same stamps and came out byte-equal.
-The block figures below are those of the second run, whose correlation
-asks for no margin above those that are set (8 ps on the block's global
-routes).
+The block figures below are those of the second run. Its correlation asks
+for at most 8 ps on the block's global routes (7.9 ps on input port paths at
+FF), and 10 ps stays set there, the figure that the first run asked for
+(9.3 ps, rounded up), since a margin is the largest of any measured layout.
 
 Figures
 -------
