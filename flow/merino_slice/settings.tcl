@@ -45,8 +45,8 @@ set clock_routing_layers M4-M5
 set insertion_budget 250
 
 # timing repair, in ps: the most that the flow's estimate was optimistic
-# against sign-off's extraction over the paths near zero slack (r29, r31)
-set setup_margin 0                 ;# after the tree the estimate is pessimistic on every path
+# against sign-off's extraction over the paths near zero slack (r29, r31, r35)
+set setup_margin 3                 ;# after the tree, 2.4 ps between flip-flops at 937.5 ps (r35)
 set hold_margin 13                 ;# after the tree, 12.9 ps on a scan link
 set route_setup_margin 0           ;# on the global routes the estimate is pessimistic on every path
 set route_hold_margin 10           ;# on the global routes, 9.5 ps on a scan link
