@@ -92,7 +92,7 @@ check-design:
 # and the hand-off set with its model check and the two-block stack
 .PHONY: signoff
 signoff:
-	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing clock-insertion scan-shift scan-report slvt-share fourstate check-floorplan \
+	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing flat-timing-900 clock-insertion scan-shift scan-report slvt-share fourstate check-floorplan \
 	  handoff check-handoff-paths check-models stack-timing stack-seam
 
 # the block's feed points against the pattern that the integration notes give

@@ -64,6 +64,12 @@ flat-timing: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)
 	$(if $(filter final,$(CHECK_STAGE)),scripts/input_budgets.py $(CHECKS_DIR)/flat/inputs_func.tsv $(CHECKS_DIR)/flat/inputs_shift.tsv || status=1;) \
 	exit $$status
 
+# the same flat timing at the 900 MHz mission's period, beside the faster
+# grade's 937.5 ps that the constraints take by default
+.PHONY: flat-timing-900
+flat-timing-900:
+	@env CORE_PERIOD=1111 $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(CHECKS_DIR)/900mhz
+
 # clock insertion and skew over both levels, and the trunk and a tile's tree each at its level
 clock_inputs = BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,SS) BLOCK_SDC=constraints/merino_mac.func.sdc \
   TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,SS) TILE_SDC=constraints/merino_slice.func.sdc \
