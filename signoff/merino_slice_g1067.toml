@@ -23,6 +23,11 @@ vars = { CORE_PERIOD = "937.5" }           # the edge outputs' budget follows th
 name = ["casc_out_*", "down_out_*", "up_out_*"]
 output_ns = [0.0, 0.535]
 
+# power at this grade: the workload runs clk at the constraints' period, which
+# the bench takes from the first +period_ns it is given
+[power]
+workload = "test=workload +period_ns=0.9375"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
