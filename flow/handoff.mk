@@ -21,8 +21,10 @@ HANDOFF_MODES := func shift
 MAC_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_mac_$(corner).lib)
 SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_slice_$(corner).lib)
 MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode).sdc)
+# the same constraints at the 900 MHz mission's period
+MAC_MODE_SDC_900 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac_900mhz.$(mode).sdc)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
-  merino_slice.v merino_slice.lef merino_slice.spef) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC)
+  merino_slice.v merino_slice.lef merino_slice.spef) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
 
 .PHONY: handoff check-models stack-timing
 
@@ -60,6 +62,10 @@ $(HANDOFF_DIR)/modes.stamp: $(HANDOFF_MAC_DIR)/final.odb $(HANDOFF_SLICE_DIR)/me
 $(MAC_MODE_SDC): $(HANDOFF_DIR)/merino_mac.%.sdc: $(HANDOFF_DIR)/modes.stamp
 	$(call run_stage,$(MAC_FLOW)/views.tcl,$(HANDOFF_DIR)/logs/sdc_$*.log,$(VIEWS_ENV) CORNER=slow TILE_LIB=$(HANDOFF_SLICE_DIR)/merino_slice_slow.lib \
 	  SDC_FILE=constraints/merino_mac.$*.sdc OUTPUT_SDC=$@)
+
+$(MAC_MODE_SDC_900): $(HANDOFF_DIR)/merino_mac_900mhz.%.sdc: $(HANDOFF_DIR)/modes.stamp
+	$(call run_stage,$(MAC_FLOW)/views.tcl,$(HANDOFF_DIR)/logs/sdc_900mhz_$*.log,$(VIEWS_ENV) CORNER=slow TILE_LIB=$(HANDOFF_SLICE_DIR)/merino_slice_slow.lib \
+	  CORE_PERIOD=1111 SDC_FILE=constraints/merino_mac.$*.sdc OUTPUT_SDC=$@)
 
 # wires of the tile, for flat timing of the two netlists
 
