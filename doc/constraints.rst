@@ -2,8 +2,9 @@ Constraints
 ===========
 
 Both levels are constrained in two modes. In function mode ``clk`` runs at
-1.111 ns and ``apb_pclk`` at 10 ns, asynchronous to it, with ``scan_en``
-held low. In shift mode both clocks run at 10 ns with ``scan_en`` held
+the core period and ``apb_pclk`` at 10 ns, asynchronous to it, with
+``scan_en`` held low. The core period is 937.5 ps for the 1,066.7 MHz speed
+grade and 1111 ps for the 900 MHz mission (see "Speed grades" below). In shift mode both clocks run at 10 ns with ``scan_en`` held
 high. Every mode has 33 ps of setup and 8 ps of hold uncertainty and a 5%
 early and late derate on cells and nets. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, which stand for the
@@ -59,8 +60,8 @@ Exceptions
 
 ``rst_n`` and ``apb_presetn`` are asynchronous at the pin and enter only
 their synchronizers. Each is bounded by ``set_max_delay
--ignore_clock_latency`` of one core period (1111 ps) and has no hold
-check. The same bound, with no hold check, is set between ``clk`` and
+-ignore_clock_latency`` of one core period (937.5 ps, or 1111 ps in the
+mission's configurations) and has no hold check. The same bound, with no hold check, is set between ``clk`` and
 ``apb_pclk`` in both directions. It covers the handshake's request and
 acknowledge, the flag and status bits into their synchronizers, and the
 handshake's holding register, which the core samples only after the
@@ -110,21 +111,24 @@ too.
      - output
      -
      - abutment rule
-     - 710
+     - 535 at 937.5 ps, 710 at 1111 ps
 
 A path between two abutted tiles leaves one tile's register through its
 output budget and enters the other's through its input budget. The time
 that the two tiles keep for themselves, (P - U - out) + (P - U - in), must
 fit in one period P less the uncertainty U with a margin M, so ::
 
-    in + out >= P - U + M = 1111 - 33 + 100 = 1178 ps
+    in + out >= P - U + M = 937.5 - 33 + 100 = 1004.5 ps   (1,066.7 MHz)
+    in + out >= P - U + M = 1111 - 33 + 100 = 1178 ps      (900 MHz)
 
 M is 100 ps. It covers the difference in mean clock arrival between two
 neighbouring tiles, the difference between the modelled input driver and
-the neighbour's own output buffer, and a reserve. With 470 ps on the
-inputs the outputs need 708 ps, rounded to 710 ps, which leaves 368 ps
-inside the tile for a register, its output buffer and the pin. The
-cascade output comes straight from a register, so this holds. The control
+the neighbour's own output buffer, and a reserve. The input budgets are
+absolute, since they follow from the block's, so with 470 ps on the inputs
+the outputs need 534.5 ps at 937.5 ps and 708 ps at 1111 ps. The SDC
+rounds them up to 5 ps, 535 ps and 710 ps, which leaves 369.5 or 368 ps
+inside the tile for a register, its output buffer and the pin. The cascade
+output comes straight from a register, so this holds at both periods. The control
 chains use the same rule towards the control region and the low channel,
 where the block level times the rest of the path through the tile's
 timing views.
@@ -188,3 +192,42 @@ count the clock driver's delay into every arc. The block's hand-off views
 use the same kind of variant, which also leaves ``rst_n`` and
 ``apb_presetn`` without a timing check, since each reaches only the first
 register of its synchronizer (Integration notes, "Resets").
+
+Speed grades
+------------
+
+The same layout of each level serves two speed grades. It is built for the
+faster one: synthesis, placement, the clock tree, repair and routing all run
+at 937.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core period
+     - sign-off configurations
+     - tile edge output budget
+   * - 1,066.7 MHz, with the LPDDR5X controller at 8,533 MT/s
+     - 937.5 ps
+     - ``merino_slice_g1067.toml``, ``merino_mac_g1067.toml``
+     - 535 ps
+   * - 900 MHz, the mission
+     - 1111 ps
+     - ``merino_slice.toml``, ``merino_mac.toml``
+     - 710 ps
+
+``constraints/merino_period.sdc`` sets the period from the variable
+``CORE_PERIOD`` and takes 937.5 ps when it is not set; every mode's
+constraints and the two-block stack source it. Each sign-off configuration
+sets ``CORE_PERIOD`` in both of its modes, so the bound on the crossings
+follows the grade too. The block's port budgets are the specification's
+absolute times and the same at both periods; so are the tile's input
+budgets, which follow from them. Only the tile's edge output budget
+follows the period, by the abutment rule above, and each tile
+configuration holds its own. Scan shift runs at 10 ns in both grades.
+
+The project's own checks (flat timing, the stack, the model check and the
+margin correlation) run at the default of 937.5 ps, the binding period.
+Hold does not depend on the period, and setup at 1111 ps has 173.5 ps more
+on every path within one core cycle but the tile's edge outputs, whose
+budget grows with the period (their slack is 1.5 ps less at 1111 ps).

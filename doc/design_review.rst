@@ -5,7 +5,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix now in the plan, and the test or run
 that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
-R14 and R15 came from a second reading of the plan after RTL freeze.
+R14 and R15 came from a second reading of the plan after RTL freeze, and
+R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
+(release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,46 @@ R14 and R15 came from a second reading of the plan after RTL freeze.
        the seam and that the seam is DRC clean.
      - the floorplan check in CI (heights), and ``make stack-seam`` on
        the routed block (r28)
+   * - R16
+     - A release run compares its figures with ``runs/signoff.csv`` and
+       cannot write it. The grade's configurations have no rows there,
+       and the mission's rows move with the layout built at 937.5 ps, so
+       a release run straight after the layout change fails its record.
+     - high
+     - All four configurations are run whole with ``--record`` on the
+       final layouts, and ``runs/signoff.csv`` is committed with the two
+       new names, before the release run.
+     - the record run r37 and the release run that follows it
+   * - R17
+     - At 58.4% placed utilization against a ceiling of 59% over both
+       levels, the fixed outline leaves about 1% of cell area. Closing
+       the grade by upsizing would leave the window.
+     - high
+     - r33 measured what the grade needs with release 1.1's RTL: 2.0%
+       more placed tile area, 59.6% over both levels. The exponent
+       maximum became a tree (r34), synthesis runs at 937.5 ps (r35), and
+       the repair closes the rest mostly by threshold-voltage swaps on the
+       same footprints.
+     - ``make check-floorplan`` in CI and in ``make signoff``: 58.4%
+       placed over both levels (r36, r37)
+   * - R18
+     - Both tile configurations judge one GDS, and the levels check
+       takes the newest tile run on it, so a block configuration could
+       count the other grade's tile run and its power. The grade's
+       block then computes its IR drop with 3.88 mW tiles where about
+       4.6 mW flow.
+     - medium
+     - Each block configuration names its own grade's tile run by the
+       ``[[macro]]`` ``report`` key and counts that run's tile power in
+       ``power.macro_mw``.
+     - the levels and ir checks of ``merino_mac_g1067`` in r37
+   * - R19
+     - CI aims at 20 minutes and took 22.0 in r32; the grade could push
+       it further.
+     - low
+     - ``.ci/run`` is timed in each run record. Past 20 minutes, CI lays
+       out only the block through global placement on tile views written
+       before routing, and the tile's routing stays in ``make signoff``.
+     - the CI dry runs timed in r37 and the release run's record: 19.2
+       minutes for ``.ci/run`` on a clean clone of ``4c485f3``, the
+       layout built at 937.5 ps, so CI keeps its full layout

@@ -24,7 +24,7 @@ assigned by their names and every other cell by the registers that most
 of its fan-out reaches. Operands enter on the west edge beside the weight
 banks and flow east through decode and multiply, alignment and reduction
 and conversion, and the cascade adder takes the band along the east edge
-(r31, drawn by ``flow/pictures.py``, ``make pictures``).
+(r36, the layouts of release 1.2, drawn by ``flow/pictures.py``, ``make pictures``).
 
 All sizes below are in micrometres. Rows are 0.27 um high and sites
 0.054 um wide.
@@ -306,7 +306,7 @@ flat with the tiles' netlists and parasitics.
 .. image:: images/merino_mac_clock_trunk.png
    :width: 100%
 
-The clock trunk of r31 with north to the right, the west strip drawn forty
+The clock trunk of r36 with north to the right, the west strip drawn forty
 times wider than the rest of the block. The ``clk`` port at mid-height
 feeds the root buffer, and three more levels of buffers, each midway
 between the tile pins that it serves, reach every tile's clock pin.
@@ -410,7 +410,8 @@ within 50 ps (hold) or 100 ps (setup) of zero. A margin is the largest
 difference by which the estimate was optimistic in any class, in either
 mode and on any of the measured layouts, rounded up to the next
 picosecond. Those were release 1.0 (r29), the tile with its chains
-reordered, and both levels of r31.
+reordered, both levels of r31, and the layouts built at 937.5 ps for the
+faster grade (r35 and r36).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +431,12 @@ reordered, and both levels of r31.
      - 4.1 ps
      - 9.5 ps
      - 10 ps
-   * - tile, setup at both
+   * - tile, setup after the tree
+     - flip-flop to flip-flop (r35)
+     - 0.1 ps
+     - 2.4 ps
+     - 3 ps
+   * - tile, setup on the global routes
      - none
      - below 0
      - -1.0 ps
@@ -458,8 +464,10 @@ reordered, and both levels of r31.
 
 The estimate is optimistic for hold because it puts more capacitance on
 short nets than the extraction does, which delays the launching
-flip-flop's output, and it is pessimistic for setup at the tile on every
-path near zero. The few endpoints that bind lie far out in their class, so
+flip-flop's output. For setup at the tile it was pessimistic on every
+path near zero at 1111 ps, but at 937.5 ps, where the repair after the
+tree works far harder, a few paths between flip-flops came out up to
+2.4 ps optimistic (r35); r36, built with 3 ps, asks for 1 ps. The few endpoints that bind lie far out in their class, so
 the margins sit well above its 99th percentile. On the block's operand
 inputs the estimate on the global routes came out about 5 ps optimistic
 throughout in r31, once the block's hold repair had sized their port
@@ -486,17 +494,23 @@ that they take. Both are measured at placement.
      - 66.096 x 45.360
      - 168
      - 60.9%
-     - +25.9 ps
+     - +11.9 ps at 937.5 ps (r36)
      - 0
    * - block
      - 68.688 x 743.040
      - 2,752
      - 58.4%
-     - +35.5 ps
+     - +30.9 ps at 937.5 ps (r36)
      - 0
 
-Slacks are with ideal clocks, before the clock tree. After the back end
-the tile stands at 63.1% and the block at 59.9% over both levels (r31),
+Slacks are with ideal clocks, before the clock tree. At 937.5 ps,
+timing-driven placement sizes cells for the shorter period: with release
+1.1's RTL the tile's placed cell area rose 2.0% and the two levels stood
+at 59.6%, outside the window (r33). With the exponent maximum as a tree
+and synthesis at 937.5 ps the tile places 1,810.1 um2 of movable cells,
+against 1,812.3 um2 in release 1.1 (r35 and r36). After the back end
+the tile stands at 63.1% and the block at 59.9% over both levels (r31,
+and r37 at 937.5 ps),
 because every tile port got a buffer and the repair added about 130 hold
 buffers a tile, most of them on operand inputs. The 58% target holds at
 placement, and the die area goal of the Block outline section carries it

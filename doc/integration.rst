@@ -156,11 +156,12 @@ The spine must balance the block's insertion delay against its other
 loads. The figures below are the late clock arrivals at the clock pins of
 every flip-flop, tiles included, counted from the input of the
 ``BUFx4_ASAP7_75t_R`` that drives the pin, under the function mode
-constraints with their 5% derate. They were measured flat on the layouts
-of r31, with sign-off's final netlists and parasitics of both levels, by
-``make clock-insertion`` at SS and by the same script at FF in a session of
-its own. On the layouts of r29 the hand-off set's own extraction gave
-figures up to 2.6 ps lower.
+constraints with their 5% derate. They were measured flat with sign-off's
+final netlists and parasitics of both levels, by ``make clock-insertion``
+at SS on the layouts of release 1.2 (r37), and by the same script at FF in
+a session of its own on the layouts of r31, which was not repeated. On
+the layouts of r29 the hand-off set's own extraction gave figures up to
+2.6 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +175,9 @@ figures up to 2.6 ps lower.
    * - ``clk``
      - SS
      - 35,373
-     - 332.8 ps
-     - 359.0 ps
-     - 26.2 ps
+     - 333.0 ps
+     - 360.2 ps
+     - 27.2 ps
    * - ``clk``
      - FF
      - 35,373
@@ -186,8 +187,8 @@ figures up to 2.6 ps lower.
    * - ``apb_pclk``
      - SS
      - 63
-     - 56.1 ps
-     - 57.9 ps
+     - 57.3 ps
+     - 59.2 ps
      - 1.9 ps
    * - ``apb_pclk``
      - FF
@@ -199,9 +200,9 @@ figures up to 2.6 ps lower.
 On the layouts of r29 the driver accounted for 12.1 ps of the ``clk``
 figures at SS and 5.4 ps at FF, and with the early derate the earliest
 ``clk`` arrival was 283.4 ps at SS and 181.6 ps at FF. These were not
-measured again on r31, whose tile tree (168.0 ps) and trunk (193.8 ps,
-194.1 ps in r29) barely moved. The models give ``clk`` a pin capacitance of
-2.84 fF at SS and 3.30 fF at FF. The insertion at every flip-flop is
+measured again on r31 or r37, whose tile trees (168.0 and 170.0 ps) and
+trunks (193.8 and 191.9 ps, 194.1 ps in r29) barely moved. The models give ``clk`` a pin capacitance of
+2.84 fF at SS and 3.30 fF at FF, in release 1.2 (r37) as before. The insertion at every flip-flop is
 limited to 595 ps at SS and the skew to 100 ps (Specification, "Clock
 insertion").
 
@@ -230,6 +231,41 @@ clock pin of the register whose arrival is nearest the mean.
      - 450 ps in, 500 ps out
    * - ``apb_*``, ``scan_in[65]``, ``scan_out[65]``
      - 5 ns in the ``apb_pclk`` domain
+
+Speed grades
+------------
+
+The block is hardened once and serves two speed grades of the device. Its
+layout is built at the faster grade's period and signed off at both; the
+port budgets are absolute times and the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - port budgets
+     - views that serve it
+     - sign-off configuration
+   * - 1,066.7 MHz, beside the LPDDR5X controller at 8,533 MT/s
+     - 937.5 ps
+     - as in the table above
+     - the hand-off set; constraints ``merino_mac.func.sdc`` and
+       ``merino_mac.shift.sdc``
+     - ``signoff/merino_mac_g1067.toml``, with the tile's
+       ``merino_slice_g1067.toml``
+   * - 900 MHz, the mission
+     - 1111 ps
+     - as in the table above
+     - the hand-off set; constraints ``merino_mac_900mhz.func.sdc`` and
+       ``merino_mac_900mhz.shift.sdc``
+     - ``signoff/merino_mac.toml``, with the tile's ``merino_slice.toml``
+
+The abstract, the netlists, the parasitics and the Liberty models are the
+same files for both grades: the models' arcs do not depend on the period.
+The two pairs of mode constraints differ only in the period of ``clk`` and
+in the bound of one core period on the crossings and on ``rst_n`` and
+``apb_presetn``. Scan shift runs at 100 MHz in both grades.
 
 Operand skew
 ------------
@@ -405,10 +441,11 @@ routed databases of the block and the tile, after routing and fill.
        ``make stack-timing`` (SS and FF)
      - a second extraction corner, slews and loads outside the sweep,
        the clock pins' minimum pulse width, and shift mode
-   * - ``merino_mac.func.sdc``, ``merino_mac.shift.sdc``
+   * - ``merino_mac.func.sdc``, ``merino_mac.shift.sdc``, and
+       ``merino_mac_900mhz.func.sdc``, ``merino_mac_900mhz.shift.sdc``
      - each mode's constraints, read on the routed database with
        propagated clocks, so that the port budgets are resolved against
-       the routed tree
+       the routed tree; at 937.5 ps, and at 1111 ps for the 900 MHz grade
      - SS
      - the path check below
      - no check reads them back, and the budgets are resolved at SS only

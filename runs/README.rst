@@ -213,3 +213,56 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,877 (tile), 543 (block)
      - ``r32_release_1_1.rst``
+   * - r33
+     - both levels at 937.5 ps, release 1.1's netlists
+     - placement and clock tree (``make path-classes``)
+     - -94.3 (tile, placed), -39.5 (tile, after the tree), -131.4
+       (block, on release 1.1's tile views)
+     - -3,946 (tile, placed)
+     - +13.0 (tile, after the tree)
+     - not run
+     - not run
+     - 1,864 (tile, placed); 59.6% over both levels, outside the window
+     - ``r33_grade_budget.rst``
+   * - r34
+     - tile, exponent maximum as a tree, synthesized at 1111 ps
+     - routed
+     - -71.3 (flow's extraction)
+     -
+     - +11.6
+     - 0
+     - not run
+     - 1,584 synthesized
+     - ``r34_grade_closure.rst``
+   * - r35
+     - both levels, synthesis at 937.5 ps
+     - routed, timing sign-off at 937.5 ps
+     - +25.9 (tile), +25.5 (block)
+     - 0
+     - +12.8 (tile), +10.8 (block)
+     - 0
+     - not run
+     - 1,620 synthesized, 1,810 placed (tile)
+     - ``r34_grade_closure.rst``
+   * - r36
+     - both levels, tile setup margin 3 ps
+     - routed, timing sign-off at 937.5 ps
+     - +28.2 (tile), +22.6 (block)
+     - 0
+     - +12.1 (tile), +10.6 (block)
+     - 0
+     - not run
+     - 1,891 (tile, flow)
+     - ``r34_grade_closure.rst``
+   * - r37
+     - both levels, both speed grades, on the layouts of r36
+     - whole sign-off of all four configurations with ``--record``, SIGNOFF
+       PASS each; 12 of 12 own checks passed
+     - at 937.5 ps: +28.2 (tile), +22.6 (block), +22.0 (flat); at
+       1111 ps: +154.9, +196.1, +195.5
+     - 0
+     - +12.1 (tile), +10.6 (block), +5.3 (flat)
+     - 0
+     - 0 judged markers
+     - 1,876 (tile), 535 (block)
+     - ``r37_grade_record.rst``
