@@ -266,3 +266,15 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,876 (tile), 535 (block)
      - ``r37_grade_record.rst``
+   * - r38
+     - both levels, release 1.2 (``ead1048``)
+     - ``make signoff`` with the release bars from a clean clone, 17 of
+       17 checks passed, SIGNOFF PASS in all four configurations
+     - at 937.5 ps: +28.2 (tile), +22.6 (block), +22.0 (flat); at
+       1111 ps: +154.9, +196.1, +195.5
+     - 0
+     - +12.1 (tile), +10.6 (block), +5.3 (flat)
+     - 0
+     - 0 judged markers
+     - 1,876 (tile), 535 (block)
+     - ``r38_release_1_2.rst``
