@@ -64,7 +64,7 @@ $(SLICE_DIR)/scan_swap.odb: $(SLICE_DIR)/scan_swap.stamp
 	$(call run_stage,$(SLICE_FLOW)/scan_swap.tcl,$(SLICE_DIR)/logs/scan_swap.log,INPUT_DB=$(SLICE_DIR)/pdn.odb OUTPUT_DB=$@)
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/scan_swap.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/place.tcl $(SLICE_SDC)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/place.tcl flow/spares.tcl $(SLICE_SDC)
 
 $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.stamp
 	$(call run_stage,$(SLICE_FLOW)/place.tcl,$(SLICE_DIR)/logs/place.log,INPUT_DB=$(SLICE_DIR)/scan_swap.odb OUTPUT_DB=$(SLICE_DIR)/place.odb OUTPUT_DEF=$(SLICE_DIR)/place.def SDC_FILE=constraints/merino_slice.func.sdc REPORT_DIR=$(SLICE_DIR)/reports)
@@ -102,7 +102,7 @@ $(MAC_DIR)/scan_swap.odb: $(MAC_DIR)/scan_swap.stamp
 	$(call run_stage,$(MAC_FLOW)/scan_swap.tcl,$(MAC_DIR)/logs/scan_swap.log,$(MAC_TILE_ENV) INPUT_DB=$(MAC_DIR)/pdn.odb OUTPUT_DB=$@)
 
 $(MAC_DIR)/place.stamp: $(MAC_DIR)/scan_swap.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl $(MAC_FLOW)/place.tcl $(MAC_SDC)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl $(MAC_FLOW)/place.tcl flow/spares.tcl $(MAC_SDC)
 
 $(MAC_DIR)/place.odb $(MAC_DIR)/place.def &: $(MAC_DIR)/place.stamp
 	$(call run_stage,$(MAC_FLOW)/place.tcl,$(MAC_DIR)/logs/place.log,$(MAC_TILE_ENV) INPUT_DB=$(MAC_DIR)/scan_swap.odb OUTPUT_DB=$(MAC_DIR)/place.odb OUTPUT_DEF=$(MAC_DIR)/place.def SDC_FILE=constraints/merino_mac.func.sdc REPORT_DIR=$(MAC_DIR)/reports)

@@ -29,7 +29,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
 
-# area recovery of the hold repair, against 1,923.1 um2 at release 1.0
+# area recovery of the hold repair, against 1,923.1 um2 at release 1.0: 1,890 um2,
+# plus the planned 16.1 um2 of the twelve spare islands in the base layers
+# (floorplan chapter, Spare cells)
 [[goal]]
 figure = "cell_area_um2"
-max = 1890
+max = 1906.1

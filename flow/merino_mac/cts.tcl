@@ -28,7 +28,7 @@ foreach iterm [$clock_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     set box [$iterm getBBox]
     lappend tiles [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-  } elseif {[string match u_entry* [$inst getName]]} {
+  } elseif {[string match u_entry* [$inst getName]] || [string match spare_chan* [$inst getName]]} {
     lappend channel_sinks $iterm
   } else {
     lappend control_sinks $iterm

@@ -19,6 +19,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # placement, with a buffer in the strip for every port
 global_placement -timing_driven -density $place_density
+
+# spare islands, fixed in place; the rest is legalized around them
+source $flow_dir/spares.tcl
+insert_spares [spare_islands] $reports/spares_placed.txt
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -case_ports

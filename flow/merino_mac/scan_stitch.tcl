@@ -60,7 +60,8 @@ proc output_net {inst pin} {
 set units {}
 set synchronizers {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  # spare flip-flops stay off the chains
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

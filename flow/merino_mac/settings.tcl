@@ -201,3 +201,65 @@ proc clock_levels {report} {
     fail "the clock misses its insertion or skew limit, see $report"
   }
 }
+
+# spare cells (floorplan chapter, Spare cells), in RVT, the control region's
+# majority flavour. The control region has a row of islands at mid-height
+# with clk flip-flops for the preload sequencer and the accumulator, the one
+# at its west end beside the register file with apb_pclk flip-flops too; the
+# low channel has one with clk flip-flops at the cascade entry. The west
+# strip carries only port buffers and the clock trunk, so its islands are
+# combinational, two beside each tile, away from the trunk's buffers at the
+# tiles' edges.
+set spare_vt R
+set spare_gates {INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1}
+set spare_control_islands 5
+set spare_channel_x 26.0
+set spare_strip_rows {
+  {INVx2 INVx2 BUFx2}
+  {NAND2x1 NOR2x1 TIEHIx1 TIELOx1}
+}
+set spare_strip_heights {0.25 0.75}
+
+proc spare_islands {} {
+  global spare_gates spare_control_islands spare_channel_x spare_strip_rows spare_strip_heights
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend tiles [list [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}] [expr {[$box xMin] / $dbu}]]
+    }
+  }
+  if {[llength $tiles] != 16} {
+    fail "spare islands: [llength $tiles] tiles found"
+  }
+  set tiles [lsort -real -index 0 $tiles]
+  set west [lindex $tiles 0 2]
+  set channel_top [lindex $tiles 0 0]
+  set control_bottom [lindex $tiles end 1]
+  set width [expr {[$die dx] / $dbu}]
+  set top [expr {[$die yMax] / $dbu}]
+
+  set islands {}
+  set middle [expr {($control_bottom + $top) / 2}]
+  for {set i 0} {$i < $spare_control_islands} {incr i} {
+    set flops {SDFHx1 SDFHx1}
+    if {$i == 0} {
+      set flops {SDFHx1:apb_pclk SDFHx1:apb_pclk SDFHx1}
+    }
+    set x [expr {$width * (2 * $i + 1) / (2.0 * $spare_control_islands)}]
+    lappend islands [list ctl$i $x $middle [list [concat $flops XOR2x2 TIEHIx1 TIELOx1] $spare_gates]]
+  }
+  lappend islands [list chan0 $spare_channel_x [expr {$channel_top / 2}] [list {SDFHx1 SDFHx1 XOR2x2 TIEHIx1 TIELOx1} $spare_gates]]
+  set k 0
+  foreach tile $tiles {
+    lassign $tile bottom upper
+    foreach fraction $spare_strip_heights {
+      lappend islands [list [format strip%02d $k] [expr {$west / 2}] [expr {$bottom + $fraction * ($upper - $bottom)}] $spare_strip_rows]
+      incr k
+    }
+  }
+  return $islands
+}

@@ -17,6 +17,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # placement and electrical repair
 global_placement -timing_driven -density $place_density
+
+# spare islands, fixed in place; the rest is legalized around them
+source $flow_dir/spares.tcl
+insert_spares [spare_islands] $reports/spares_placed.txt
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # scan flip-flops by their centres, south to north
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  # spare flip-flops stay off the chains
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -108,3 +108,30 @@ proc read_scenes {database reports stage} {
   }
   read_modes $reports $stage
 }
+
+# spare cells (floorplan chapter, Spare cells): one island at the centre of
+# each cell of a 4 x 3 grid over the tile, so that every cell lies within
+# 16 um of one, in RVT, the tile's majority flavour
+set spare_vt R
+set spare_rows {
+  {SDFHx1 XOR2x2 TIEHIx1 TIELOx1}
+  {INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1}
+}
+set spare_grid {4 3}
+
+proc spare_islands {} {
+  global spare_grid spare_rows
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  lassign $spare_grid columns rows
+  set islands {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {([$die xMin] + ([$die dx] * (2 * $column + 1)) / (2.0 * $columns)) / $dbu}]
+      set y [expr {([$die yMin] + ([$die dy] * (2 * $row + 1)) / (2.0 * $rows)) / $dbu}]
+      lappend islands [list r${row}c$column $x $y $spare_rows]
+    }
+  }
+  return $islands
+}
