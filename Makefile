@@ -26,6 +26,7 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 -include flow/handoff.mk
 -include flow/stack.mk
 -include flow/pictures.mk
+-include flow/eco.mk
 
 # the project's own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
@@ -92,8 +93,8 @@ check-design:
 # and the hand-off set with its model check and the two-block stack
 .PHONY: signoff
 signoff:
-	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing flat-timing-900 clock-insertion scan-shift scan-report slvt-share fourstate check-floorplan \
-	  handoff check-handoff-paths check-models stack-timing stack-seam
+	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing flat-timing-900 clock-insertion scan-shift scan-report spare-list slvt-share fourstate check-floorplan \
+	  handoff check-handoff-paths check-models stack-timing stack-timing-900 stack-seam clock-insertion-ff
 
 # the block's feed points against the pattern that the integration notes give
 .PHONY: check-power-feed

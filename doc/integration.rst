@@ -394,6 +394,96 @@ from release 1.0 and is read from the hand-off netlists. The scan ports
 take the budgets of the port timing table in both modes. ``make scan-shift`` shifts a pattern through every
 chain at 100 MHz on the routed netlists of both levels.
 
+The 205 spare flip-flops of the next section (12 in each tile and 13 in
+the block's own islands) are on no chain. Their SE, SI and D are tied
+low, so that a metal fix which uses one changes no chain. ``make
+scan-report`` lists them and fails if one is stitched in.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells in the base layers, so that a
+logic fix after tape-out changes metal only. Every spare is fixed where
+placement put it. Its inputs are tied to its own island's tie cells and
+its outputs are open. A spare flip-flop takes its clock from the net of
+``clk`` or ``apb_pclk`` ahead of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - kinds in each island
+     - spares
+     - area (um2)
+   * - ``merino_slice``
+     - ``r0c0`` to ``r2c3``, at the centres of a 4 x 3 grid over the tile
+     - every kind
+     - 144
+     - 16.10
+   * - ``merino_mac``
+     - ``ctl0`` to ``ctl4`` across the control region (``ctl0`` beside
+       the register file), and ``chan0`` in the low channel at the
+       cascade entry
+     - every kind, with ``clk`` flip-flops, and in ``ctl0`` two
+       ``apb_pclk`` flip-flops as well
+     - 79
+     - 10.60
+   * - ``merino_mac``
+     - ``strip00`` to ``strip31`` in the west strip, two beside each tile
+     - ``inv``, ``buf``, ``nand2``, ``nor2``, ``tiehi``, ``tielo``
+     - 224
+     - 14.46
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - ``inv``, ``buf``
+     - ``INVx2``, ``BUFx2``
+   * - ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``
+   * - ``mux``
+     - ``AO22x1`` as a two-input mux, with the island's second inverter
+       for its select
+   * - ``dff``
+     - ``SDFHx1``
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``, one each, driving the island's nets
+       ``spare_<island>_one`` and ``spare_<island>_zero``
+
+Every spare is named ``spare_<island>_<kind><n>`` and is RVT. Every cell of
+the tile lies within 16 um of an island, measured from the cell's centre
+to the island's bounding box (14.09 um at worst on the layouts of r39).
+The block's regions are measured the same way without a limit: the control region's cells lie
+within 12.15 um of an island with flip-flops, the channel's within 31.64 um
+of ``chan0`` (the port buffers at the channel's east end), and the
+strip's within 11.50 um of a strip island.
+
+The spares of each level are listed in ``build/handoff/merino_slice.spares.csv``
+and ``build/handoff/merino_mac.spares.csv``. The tile's list is in the
+tile's own coordinates and holds for each of the sixteen tiles. The first
+line is a comment that names the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name in the level's netlist
+   * - ``cell``
+     - the kit cell
+   * - ``island``
+     - island name
+   * - ``clock``
+     - ``clk``, ``apb_pclk``, or ``none`` for a cell without a clock
+   * - ``x_um``, ``y_um``
+     - placement origin in the level's coordinates, as in its DEF
+   * - ``orientation``
+     - DEF orientation
+
 Hand-off set
 ------------
 
@@ -456,6 +546,15 @@ routed databases of the block and the tile, after routing and fill.
        pin has one shape on one edge
      - the order against the Interface chapter, which the floorplan check
        holds on the placed block
+   * - ``merino_slice.spares.csv``, ``merino_mac.spares.csv``
+     - each level's placed and routed DEFs, by ``scripts/spare_list.py``
+     -
+     - ``scripts/spare_list.py`` itself (``make spare-list``), which fails
+       unless every spare is fixed after routing with the cell, place and
+       orientation that placement gave it, every input is on its island's
+       tie nets or its clock port, every island holds its kinds, and the
+       tile's cells are within reach of an island (Spare cells)
+     - the spares' timing, and whether a fix has room in an island
    * - ``merino_slice.v``
      - the routed tile's netlist
      -

@@ -24,7 +24,7 @@ MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode
 # the same constraints at the 900 MHz mission's period
 MAC_MODE_SDC_900 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac_900mhz.$(mode).sdc)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
-  merino_slice.v merino_slice.lef merino_slice.spef) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
+  merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
 
 .PHONY: handoff check-models stack-timing
 
@@ -93,6 +93,18 @@ $(HANDOFF_DIR)/merino_slice.lef $(SLICE_LIBS): $(HANDOFF_DIR)/%: $(HANDOFF_SLICE
 $(HANDOFF_DIR)/merino_mac.pins.csv: $(HANDOFF_DIR)/merino_mac.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< merino_mac $@
 
+# spare cells of each level, checked after routing against its placement
+
+$(HANDOFF_DIR)/merino_slice.spares.csv: $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF_SLICE_DIR)/final.def scripts/spare_list.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_list.py merino_slice $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF_SLICE_DIR)/final.def $@ \
+	  --placed-list $(HANDOFF_SLICE_DIR)/reports/spares_placed.txt
+
+$(HANDOFF_DIR)/merino_mac.spares.csv: $(HANDOFF_MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $(HANDOFF_SLICE_DIR)/merino_slice.lef scripts/spare_list.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_list.py merino_mac $(HANDOFF_MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $@ \
+	  --placed-list $(HANDOFF_MAC_DIR)/reports/spares_placed.txt --tile-lef $(HANDOFF_SLICE_DIR)/merino_slice.lef
+
 # each corner's model against the routed block with its tiles' netlists and
 # the same wires, under the same constraints, over a sweep of input slews and
 # output loads. The model's session at the port drivers takes the sweep from
@@ -139,6 +151,11 @@ stack-timing: $(HANDOFF_DIR)/merino_mac.lef $(HANDOFF_DIR)/merino_mac_slow.lib $
 	  grep -q '^stack at .*: passed' $(STACK_DIR)/$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# the same stack at the 900 MHz mission's period, on the same models
+.PHONY: stack-timing-900
+stack-timing-900:
+	@env CORE_PERIOD=1111 $(MAKE) --no-print-directory stack-timing STACK_DIR=$(STACK_DIR)/900mhz
 
 # no hand-off file names a path of the build machine
 .PHONY: check-handoff-paths

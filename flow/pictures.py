@@ -270,6 +270,7 @@ class Netlist:
 
 # units of the tile from the register names that synthesis keeps
 TILE_UNITS = [
+    ("spare cells", "#e377c2", r"spare_"),
     ("operand capture", "#1f77b4", r"(s0_|side\[|u_operand_gate\.)"),
     ("control chains", "#17becf", r"(down_|up_|u_down_gate\.)"),
     ("weight banks", "#9467bd", r"g_bank\["),
@@ -316,7 +317,12 @@ def tile_units(netlist):
     clock, _ = netlist.clock_network("clk")
     for cell in clock:
         labels[cell] = "clock tree"
-    netlist.label_logic(labels, endpoint, clock)
+
+    # spare gates and their ties drive nothing
+    spares = {cell for cell in netlist.kind if cell.replace("\\", "").startswith("spare_")}
+    for cell in spares:
+        labels[cell] = "spare cells"
+    netlist.label_logic(labels, endpoint, set(clock) | spares)
     loose = [cell for cell, kind in netlist.kind.items() if kind == "logic" and cell not in labels]
     if loose:
         fail(f"{len(loose)} logic cells of the tile reach no register or port, {loose[0]} among them")

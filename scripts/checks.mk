@@ -84,6 +84,17 @@ clock-insertion: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_sli
 	done; \
 	exit $$status
 
+# the flat figures at FF for the integration notes, in a session of their own;
+# the limits hold at SS
+.PHONY: clock-insertion-ff
+clock-insertion-ff: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_slice/merino_slice_fast.lib
+	@mkdir -p $(CHECKS_DIR)/clock
+	@LEVEL=flat CORNER=FF BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,FF) BLOCK_SDC=constraints/merino_mac.func.sdc \
+	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,FF) TILE_SDC=constraints/merino_slice.func.sdc \
+	  TILE_LIBERTY=build/merino_slice/merino_slice_fast.lib $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock/flat_ff.log 2>&1; \
+	  status=$$?; \
+	  $(call verdict,$(CHECKS_DIR)/clock/flat_ff.log,^clock figures at the flat level at FF: measured) && exit $$status
+
 # SLVT share over the block and sixteen tiles
 slvt-share: $(BLOCK_NETLIST) $(TILE_NETLIST)
 	@echo "note  $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
@@ -124,7 +135,23 @@ scan-report: build/merino_slice/final.odb build/merino_mac/final.odb build/merin
 	  env $${limit:+HOLD_BUFFER_LIMIT=$$limit} LEVEL=$$level DB=build/$$level/final.odb TILE_LEF=build/merino_slice/merino_slice.lef REPORT=$(CHECKS_DIR)/scan/$$level.rpt \
 	    $(PNR_RUN) scripts/scan_report.tcl > $(CHECKS_DIR)/scan/$$level.log 2>&1 || status=1; \
 	  $(call verdict,$(CHECKS_DIR)/scan/$$level.log,^scan report: ) || status=1; \
-	  grep -h "^hold buffers\|^links\|^longest" $(CHECKS_DIR)/scan/$$level.rpt || true; \
+	  grep -h "^hold buffers\|^links\|^longest\|^spare flip-flops" $(CHECKS_DIR)/scan/$$level.rpt || true; \
+	done; \
+	exit $$status
+
+# spare cells of both routed levels against their placement, written out
+# as the hand-off lists
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: spare-list
+spare-list: build/merino_slice/place.def build/merino_slice/final.def build/merino_mac/place.def build/merino_mac/final.def build/merino_slice/merino_slice.lef
+	@mkdir -p $(CHECKS_DIR)/spares
+	@status=0; \
+	for level in merino_slice merino_mac; do \
+	  tile_lef=$$([ $$level = merino_slice ] || echo build/merino_slice/merino_slice.lef); \
+	  scripts/spare_list.py $$level build/$$level/place.def build/$$level/final.def $(HANDOFF_DIR)/$$level.spares.csv \
+	    --placed-list build/$$level/reports/spares_placed.txt $${tile_lef:+--tile-lef $$tile_lef} > $(CHECKS_DIR)/spares/$$level.log 2>&1 || status=1; \
+	  $(call verdict,$(CHECKS_DIR)/spares/$$level.log,^spare list of $$level: ) || status=1; \
 	done; \
 	exit $$status
 

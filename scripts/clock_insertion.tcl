@@ -21,10 +21,19 @@ if {$level ni {flat block tile}} {
   fail "level $level is none of flat, block and tile"
 }
 
-# slow cells in every threshold voltage, the releases that sign-off reads
+# the limits hold at SS; at FF the figures are only measured, for the integration notes
+set corner SS
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
+if {$corner ni {SS FF}} {
+  fail "corner $corner is neither SS nor FF"
+}
+
+# cells in every threshold voltage, the releases that sign-off reads
 foreach vt {LVT RVT SLVT} {
   foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
+    set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
     if {![file readable $library]} {
       fail "$library cannot be read"
     }
@@ -127,8 +136,10 @@ proc registers {clock} {
 }
 
 proc judge {ok message} {
-  global failures
-  if {$ok} {
+  global failures corner
+  if {$corner ne "SS"} {
+    puts "note  at $corner, $message"
+  } elseif {$ok} {
     puts "pass  $message"
   } else {
     puts "FAIL  $message"
@@ -136,7 +147,7 @@ proc judge {ok message} {
   }
 }
 
-# late arrivals at SS with the derates of the constraints
+# late arrivals with the derates of the constraints
 set failures 0
 if {$level eq "tile"} {
   set pins [registers clk]
@@ -191,5 +202,9 @@ if {$level eq "tile"} {
 if {$failures > 0} {
   puts "clock insertion at the $level level: $failures failed"
   exit 1
+}
+if {$corner ne "SS"} {
+  puts "clock figures at the $level level at $corner: measured"
+  exit 0
 }
 puts "clock insertion at the $level level: passed"

@@ -62,6 +62,10 @@ proc is_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_hold {inst} {
   return [regexp {^hold\d+$} [$inst getName]]
 }
@@ -149,13 +153,13 @@ proc centre {iterm} {
 
 # scan input of every flip-flop back to the flip-flop or port before it
 set flops {}
+set spares {}
 set after {}
 set link_buffers {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
     continue
   }
-  lappend flops $inst
   set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL"} {
     fail "SI of [$inst getName] is unconnected"
@@ -164,9 +168,20 @@ foreach inst [$block getInsts] {
   if {$from eq ""} {
     fail "SI of [$inst getName] is undriven"
   }
+  if {[is_spare $inst]} {
+    if {[$from getTypeName] eq "dbBTerm" || [is_flop [$from getInst]]} {
+      fail "spare flip-flop [$inst getName] is on a scan chain: its SI is driven by [describe $from]"
+    }
+    lappend spares $inst
+    continue
+  }
+  lappend flops $inst
   if {[$from getTypeName] eq "dbBTerm"} {
     set key [$from getName]
   } elseif {[is_flop [$from getInst]] && [[$from getMTerm] getName] eq "QN"} {
+    if {[is_spare [$from getInst]]} {
+      fail "spare flip-flop [[$from getInst] getName] is on a scan chain: it drives the SI of [$inst getName]"
+    }
     set key [[$from getInst] getName]
   } else {
     fail "SI of [$inst getName] is driven by [describe $from], not by a flip-flop or a port"
@@ -251,6 +266,26 @@ if {[dict size $chains] == 0} {
 if {$on_chains != [llength $flops]} {
   fail "[expr {[llength $flops] - $on_chains}] of [llength $flops] flip-flops are on no chain from a scan_in port"
 }
+
+# spare flip-flops stay off the chains with SE, SI and D tied, so that
+# hooking one up in a metal fix changes no chain
+foreach inst $spares {
+  set ties {}
+  foreach pin {SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    set from [expr {$net eq "NULL" ? "" : [driver $net]}]
+    if {$from eq "" || [$from getTypeName] eq "dbBTerm" || ![string match TIE* [[[$from getInst] getMaster] getName]]} {
+      fail "$pin of spare flip-flop [$inst getName] is driven by [describe $from], not by a tie cell"
+    }
+    lappend ties [$net getName]
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    fail "the clock of spare flip-flop [$inst getName] reaches no port"
+  }
+  say [format "spare flip-flop %-24s on %-8s  SE, SI and D on %s" [$inst getName] $clock [join [lsort -unique $ties] {, }]]
+}
+say "spare flip-flops [llength $spares], excluded from the chains because their SE, SI and D are tied, so that hooking one up changes no chain"
 
 # links: leaf nets, buffers and the longest link
 set links 0
@@ -430,5 +465,5 @@ if {[info exists ::env(HOLD_BUFFER_LIMIT)] && $holds > $::env(HOLD_BUFFER_LIMIT)
   fail "$holds hold buffers, at most $::env(HOLD_BUFFER_LIMIT)"
 }
 
-say "scan report: [dict size $chains] chains, $links links, $crossings crossing leaf nets, [expr {$hold_on_links + $other_on_links}] buffers on links, $holds hold buffers"
+say "scan report: [dict size $chains] chains, $links links, $crossings crossing leaf nets, [expr {$hold_on_links + $other_on_links}] buffers on links, $holds hold buffers, [llength $spares] spare flip-flops off the chains"
 close $report

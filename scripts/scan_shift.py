@@ -260,6 +260,10 @@ def trace(modules, top, start):
             return flops, parity, target, None
 
 
+def is_spare(path):
+    return path.rsplit("/", 1)[-1].startswith("spare_")
+
+
 def scan_flops(modules, name, prefix=""):
     found = []
     for instance, (master, pins) in modules[name].instances.items():
@@ -321,16 +325,24 @@ for chain in range(CHAINS):
         failures += 1
     rows.append((chain, len(flops), parity))
 
+# spare flip-flops have their scan inputs tied and must stay off every chain
 everything = scan_flops(modules, "merino_mac")
-missing = [name for name in everything if name not in visited]
+spares = [name for name in everything if is_spare(name)]
+chained = [name for name in everything if not is_spare(name)]
+stitched = [name for name in spares if name in visited]
+if stitched:
+    print(f"FAIL  {len(stitched)} of {len(spares)} spare flip-flops are on a chain, such as {stitched[0]}")
+    failures += 1
+missing = [name for name in chained if name not in visited]
 if missing:
-    print(f"FAIL  {len(missing)} of {len(everything)} scan flip-flops are on no chain, such as {missing[0]}")
+    print(f"FAIL  {len(missing)} of {len(chained)} scan flip-flops are on no chain, such as {missing[0]}")
     failures += 1
 if failures:
     sys.exit(1)
 
 tile_lengths = [length for chain, length, _ in rows[:TILES * TILE_CHAINS]]
-print(f"{CHAINS} chains hold {len(everything)} scan flip-flops: {min(tile_lengths)} to {max(tile_lengths)} in the tiles' chains, {rows[64][1]} in chain 64 and {rows[65][1]} in chain 65")
+print(f"{CHAINS} chains hold {len(chained)} scan flip-flops: {min(tile_lengths)} to {max(tile_lengths)} in the tiles' chains, {rows[64][1]} in chain 64 and {rows[65][1]} in chain 65")
+print(f"{len(spares)} spare flip-flops stay off the chains")
 pathlib.Path(args.output).parent.mkdir(parents=True, exist_ok=True)
 with open(args.output, "w") as file:
     for chain, length, parity in rows:
