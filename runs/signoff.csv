@@ -1,59 +1,59 @@
 name,figure,value
 merino_mac,bench_cycles,3487
 merino_mac,bench_macs_per_cycle,160
-merino_mac,cell_area_um2,535.48
+merino_mac,cell_area_um2,583.856
 merino_mac,core_area_um2,51037.9
 merino_mac,die_area_um2,51037.9
 merino_mac,excepted_endpoints,64
 merino_mac,exceptions,10
-merino_mac,hold_slack_ns,0.010592
+merino_mac,hold_slack_ns,0.006264
 merino_mac,max_delays_ns,1.111
 merino_mac,period_ns,1.111
-merino_mac,power_mw,63.5672
-merino_mac,setup_slack_ns,0.196115
+merino_mac,power_mw,63.9998
+merino_mac,setup_slack_ns,0.220169
 merino_mac,synth_cells,1952
 merino_mac,timed_endpoints,7826
-merino_mac,wire_length_um,20260.4
+merino_mac,wire_length_um,20545.4
 merino_mac_g1067,bench_cycles,3487
 merino_mac_g1067,bench_macs_per_cycle,160
-merino_mac_g1067,cell_area_um2,535.48
+merino_mac_g1067,cell_area_um2,583.856
 merino_mac_g1067,core_area_um2,51037.9
 merino_mac_g1067,die_area_um2,51037.9
 merino_mac_g1067,excepted_endpoints,64
 merino_mac_g1067,exceptions,10
-merino_mac_g1067,hold_slack_ns,0.010592
+merino_mac_g1067,hold_slack_ns,0.006264
 merino_mac_g1067,max_delays_ns,0.9375
 merino_mac_g1067,period_ns,0.9375
-merino_mac_g1067,power_mw,74.6849
-merino_mac_g1067,setup_slack_ns,0.022615
+merino_mac_g1067,power_mw,75.2977
+merino_mac_g1067,setup_slack_ns,0.046669
 merino_mac_g1067,synth_cells,1952
 merino_mac_g1067,timed_endpoints,7826
-merino_mac_g1067,wire_length_um,20260.4
+merino_mac_g1067,wire_length_um,20545.4
 merino_slice,bench_cycles,3487
 merino_slice,bench_macs_per_cycle,160
-merino_slice,cell_area_um2,1875.76
+merino_slice,cell_area_um2,1895.57
 merino_slice,core_area_um2,2998.11
 merino_slice,die_area_um2,2998.11
 merino_slice,excepted_endpoints,0
 merino_slice,exceptions,2
-merino_slice,hold_slack_ns,0.012085
+merino_slice,hold_slack_ns,0.011958
 merino_slice,period_ns,1.111
-merino_slice,power_mw,3.83581
-merino_slice,setup_slack_ns,0.154851
+merino_slice,power_mw,3.85685
+merino_slice,setup_slack_ns,0.163291
 merino_slice,synth_cells,10862
 merino_slice,timed_endpoints,9072
-merino_slice,wire_length_um,52408.3
+merino_slice,wire_length_um,52701.1
 merino_slice_g1067,bench_cycles,3487
 merino_slice_g1067,bench_macs_per_cycle,160
-merino_slice_g1067,cell_area_um2,1875.76
+merino_slice_g1067,cell_area_um2,1895.57
 merino_slice_g1067,core_area_um2,2998.11
 merino_slice_g1067,die_area_um2,2998.11
 merino_slice_g1067,excepted_endpoints,0
 merino_slice_g1067,exceptions,2
-merino_slice_g1067,hold_slack_ns,0.012085
+merino_slice_g1067,hold_slack_ns,0.011958
 merino_slice_g1067,period_ns,0.9375
-merino_slice_g1067,power_mw,4.51416
-merino_slice_g1067,setup_slack_ns,0.028236
+merino_slice_g1067,power_mw,4.53902
+merino_slice_g1067,setup_slack_ns,0.022937
 merino_slice_g1067,synth_cells,10862
 merino_slice_g1067,timed_endpoints,9072
-merino_slice_g1067,wire_length_um,52408.3
+merino_slice_g1067,wire_length_um,52701.1

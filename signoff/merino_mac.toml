@@ -16,7 +16,7 @@ lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/meri
 report = "build/signoff/merino_slice/report.json"
 
 [power]
-macro_mw.merino_slice = 3.84       # the tile's own sign-off run at this grade, its workload at TT
+macro_mw.merino_slice = 3.86       # the tile's own sign-off run at this grade, its workload at TT
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/meri
 report = "build/signoff/merino_slice_g1067/report.json"
 
 [power]
-macro_mw.merino_slice = 4.51       # the tile's own sign-off run at this grade, its workload at TT
+macro_mw.merino_slice = 4.54       # the tile's own sign-off run at this grade, its workload at TT
 # the workload runs clk at the constraints' period, which the bench takes
 # from the first +period_ns it is given
 workload = "test=workload +period_ns=0.9375"
