@@ -7,7 +7,8 @@ failing case, its severity, the fix now in the plan, and the test or run
 that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
 R14 and R15 came from a second reading of the plan after RTL freeze, and
 R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
-(release 1.2).
+(release 1.2), and R20 to R24 from the review of the plan for spare cells
+and the metal-only ECO stage (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,7 @@ R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
        new names, before the release run.
      - the record run r37 and the release run that follows it
    * - R17
-     - At 58.4% placed utilization against a ceiling of 59% over both
+     - At 58.3% placed utilization against a ceiling of 59% over both
        levels, the fixed outline leaves about 1% of cell area. Closing
        the grade by upsizing would leave the window.
      - high
@@ -200,8 +201,8 @@ R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
        maximum became a tree (r34), synthesis runs at 937.5 ps (r35), and
        the repair closes the rest mostly by threshold-voltage swaps on the
        same footprints.
-     - ``make check-floorplan`` in CI and in ``make signoff``: 58.4%
-       placed over both levels (r36, r37)
+     - ``make check-floorplan`` in CI and in ``make signoff``: 58.3%
+       placed over both levels (r37)
    * - R18
      - Both tile configurations judge one GDS, and the levels check
        takes the newest tile run on it, so a block configuration could
@@ -223,3 +224,50 @@ R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
      - the CI dry runs timed in r37 and the release run's record: 19.2
        minutes for ``.ci/run`` on a clean clone of ``4c485f3``, the
        layout built at 937.5 ps, so CI keeps its full layout
+   * - R20
+     - A dont_touch spare flip-flop stops the tree builder (ODB-0370), and
+       a spare that repair or legalization moves is no longer where the
+       spare list says.
+     - high
+     - Only spare gates, tie cells and tie nets are dont_touch. Every
+       spare is fixed where it is created, and the spare list compares
+       each spare's cell, place and orientation after routing with the
+       placed DEF.
+     - the clock tree stage of both levels in r39 (205 spare flip-flops
+       on their trees) and ``make spare-list`` on the layouts of r39
+   * - R21
+     - Spare flip-flops in the west strip would hang on the trunk about
+       170 ps early, or pull the control region's root 700 um away, and
+       fail the balance item of the clock insertion check.
+     - high
+     - The strip's islands are combinational. Each spare flip-flop hangs
+       on its region's clock: the control region's free registers, the
+       channel's trunk buffer, or the ``apb_pclk`` tree.
+     - ``make clock-insertion`` on the layouts of r39
+   * - R22
+     - Two inverters and a 16 um detour on a path with the tile's +28 ps
+       would fail setup at 937.5 ps.
+     - high
+     - The trial net is chosen with at least 80 ps of setup slack at
+       every endpoint it reaches, and the stage times the patched
+       netlist before routing and stops on any negative slack.
+     - the trials' sign-off runs in r40
+   * - R23
+     - A dozen islands take about 16 um2 a tile, so the tile reaches
+       about 1,892 um2 against its goal of 1,890, and the levels about
+       58.9% placed against the window's 59%.
+     - medium
+     - The tile's goal is restated as 1,890 um2 plus the spares' planned
+       16.1 um2 before the re-spin, with the reason in both tile
+       configurations. The strip's islands are small, and the headroom
+       to the window is written down (floorplan chapter, Spare cells).
+     - ``make check-floorplan`` (58.9% placed over both levels, r39) and
+       the tile's cell-area goal in r39 (1,895.6 um2 against 1,906.1)
+   * - R24
+     - A frozen layer list taken from one trial fails after the next base
+       rebuild, when another net needs another layer.
+     - medium
+     - The stage routes within a fixed layer range for each level and
+       fails on any change outside it, and each configuration freezes
+       every other layer by that rule.
+     - ``make eco-trial`` on the release base (r40)

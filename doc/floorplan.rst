@@ -233,10 +233,10 @@ the die cost while the die area stays under its goal.
      - 53,948 um2
    * - die area of the outline
      - 51,037.9 um2
-   * - utilization at placement
-     - 58.4%
-   * - final utilization
-     - 61.3%
+   * - utilization at placement, spares included (r39)
+     - 58.9%
+   * - final utilization, taps included (r39)
+     - 61.2%
 
 The control region is as tall as the larger of two needs, rounded up to a
 step of 2.16 um. Its cells, grown by 8% for the scan swap and placement,
@@ -473,6 +473,223 @@ inputs the estimate on the global routes came out about 5 ps optimistic
 throughout in r31, once the block's hold repair had sized their port
 buffers up, and the block's margin there went from 8 to 10 ps.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a logic fix
+after tape-out changes the metal masks only. The spares stand in islands
+on a regular grid, each island with its own tie cells, and the flow
+creates them after global placement and fixes them in place. The
+reference chapter Spare cells and metal-only ECOs describes how a fix
+uses them.
+
+Mix
+~~~
+
+The mix follows what a fix in this design is made of, which is what
+synthesis builds the levels from. The most used functions at synthesis
+(r39, both levels at 937.5 ps) are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - tile
+     - block level
+   * - flip-flops
+     - 2,184
+     - 492
+   * - inverters
+     - 1,708
+     - 486
+   * - AND-OR (AO32, AO21, AO221, AO22)
+     - 2,428
+     - 343
+   * - full adders
+     - 943
+     - 27
+   * - AND2 and OR2
+     - 1,020
+     - 134
+   * - XOR2 and XNOR2
+     - 423
+     - 22
+   * - NAND2 and NOR2
+     - 354
+     - 33
+
+A fix to the datapath is mostly arithmetic and selection, so every
+tile island holds an XOR and an AND-OR function besides the universal
+gates. ASAP7 has no multiplexer cell, and synthesis builds selection
+from AND-OR cells, so the two-input mux function is an AO22x1 with a
+spare inverter on the select. An island holds two inverters, so that a
+signal can be inverted twice or a select and its complement formed from
+one island. Every cell is RVT, the majority flavour of both levels, at
+the smallest drive of its function that the flow does not bar (the
+flow's dont_use list keeps out the xp cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - tile island
+     - control region and channel island
+     - strip island
+   * - INVx2
+     - inverter
+     - 2
+     - 2
+     - 2
+   * - BUFx2
+     - buffer
+     - 1
+     - 1
+     - 1
+   * - NAND2x1, NOR2x1
+     - two-input NAND and NOR
+     - 1 each
+     - 1 each
+     - 1 each
+   * - AOI21x1, OAI21x1
+     - AND-OR and OR-AND invert
+     - 1 each
+     - 1 each
+     - none
+   * - AO22x1
+     - two-input mux with an inverter
+     - 1
+     - 1
+     - none
+   * - XOR2x2
+     - exclusive OR (with an inverter, XNOR)
+     - 1
+     - 1
+     - none
+   * - SDFHx1
+     - flip-flop
+     - 1 on ``clk``
+     - 2 on ``clk`` (ctl0: 1 on ``clk`` and 2 on ``apb_pclk``)
+     - none
+   * - TIEHIx1, TIELOx1
+     - ties of the island's inputs
+     - 1 each
+     - 1 each
+     - 1 each
+
+The flip-flops are SDFHx1, the levels' scan flip-flop, because the
+floorplan check requires every flip-flop to be a scan flip-flop. Their
+scan enable, scan input and data are tied low, and they have no reset.
+
+Islands
+~~~~~~~
+
+Every standard cell of a tile lies within 16 um (Manhattan) of an island
+that holds every spare type. With an island at the centre of each cell of
+a grid of m columns and n rows over the 66.096 x 45.360 um tile, the
+farthest point from its island is a corner of its grid cell, 66.096 / 2m
++ 45.360 / 2n away. A grid of 4 x 3 leaves 8.26 + 7.56 = 15.8 um; the
+next smaller grids leave more than 16 um (3 x 3: 18.6 um, 4 x 2: 19.6 um).
+The tile therefore has twelve islands, r0c0 to r2c3, centred at x =
+8.262, 24.786, 41.310 and 57.834 um and y = 7.560, 22.680 and 37.800 um.
+
+The control region (68.688 x 15.120 um) has a row of five islands at its
+mid-height, ctl0 to ctl4, centred 13.738 um apart, which leaves 6.87 +
+7.56 = 14.4 um at its corners (four would leave 16.1 um). Their clk
+flip-flops serve the preload sequencer and the accumulator, and ctl0 at
+the west end stands beside the register file with two ``apb_pclk``
+flip-flops. The low channel has one island, chan0, at x = 26.0 um among
+the cascade entry's flip-flops (x = 23 to 29 um), with two clk
+flip-flops.
+
+The west strip holds only port buffers and the balanced clock trunk, so
+its islands are combinational: two inverters, a buffer, a NAND2 and a
+NOR2 with their ties. A strip cell lies at most the strip's width, 2.592
+um, across from an island, so the tiles' reach of 16 um allows a pitch of
+up to 2 x (16 - 2.592) = 26.8 um along the strip. Two islands beside each
+tile, at a quarter and three quarters of its height (22.68 um apart),
+meet that, and stay 11.3 um from the trunk's buffers, which sit at the
+tiles' edges. The strip has 32 islands, strip00 to strip31.
+
+Area
+~~~~
+
+Cell sizes are the kit's LEF sizes. An island's rows are packed from its
+centre, flip-flops, XOR and ties in the lower row and the gates above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - cells
+     - area
+     - count
+     - total
+   * - tile
+     - 12
+     - 1.341 um2
+     - 12 a tile
+     - 16.096 um2 a tile
+   * - ctl0
+     - 14
+     - 2.070 um2
+     - 1
+     - 2.070 um2
+   * - ctl1 to ctl4, chan0
+     - 13
+     - 1.706 um2
+     - 5
+     - 8.528 um2
+   * - strip
+     - 7
+     - 0.452 um2
+     - 32
+     - 14.465 um2
+
+Over both levels the spares take 16 x 16.096 + 25.063 = 282.6 um2, 0.55%
+of the block's die. The tile's cell-area goal is therefore restated as
+1,890 um2 plus the spares' 16.1 um2, that is 1,906.1 um2, with the reason
+in both tile configurations. The floorplan check's window (57 to 59%
+placed over both levels) is kept. With the spares, the levels place at
+58.9% (r39, against 58.3% in release 1.2), which leaves 0.1 point, about
+56 um2, to the window's edge.
+
+Ties, clocks and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through the island's TIEHIx1 or TIELOx1, on the
+nets ``spare_ISLAND_one`` and ``spare_ISLAND_zero``, never straight to a
+rail, so that a reconnection is a metal change. The NAND2 inputs are tied
+high and every other input low. Outputs are open. Instances are named
+``spare_ISLAND_KINDn``, for example ``spare_r1c2_inv0``.
+
+A spare flip-flop is a sink of its own domain's clock, so that hooking
+one up leaves the tree as built. In the tile it hangs on ``clk`` with the
+tile's other sinks. At the block level the control region's clk
+flip-flops join the control region's free registers below their own root
+buffer, chan0's join the channel's flip-flops on their trunk buffer, and
+ctl0's ``apb_pclk`` flip-flops join the ``apb_pclk`` tree. None is in the
+west strip, where a flip-flop would hang on the trunk about 170 ps early.
+The spare flip-flops stay off the scan chains; the scan report counts
+them and lists them as excluded.
+
+The islands are created after global placement, inputs tied, and fixed
+in place; detailed placement then legalizes the other cells around them.
+Spare gates and tie cells, and the tie nets, are dont_touch, which keeps
+them out of repair, hold fixing and resizing. The flip-flops are not,
+since a dont_touch sink stops the tree builder (ODB-0370). Fill and decap
+go around the islands.
+
+Spare list
+~~~~~~~~~~
+
+``make spare-list`` writes each level's spare list (instance, cell,
+island, clock domain and location) from its placed and routed DEF into
+the hand-off set, and fails if any spare's cell, place or orientation
+changed after placement, an input left its tie nets, or a tile island
+lacks a spare type. It also gives the largest distance from a tile cell
+to an island.
+
 Utilization
 -----------
 
@@ -493,14 +710,14 @@ that they take. Both are measured at placement.
    * - tile
      - 66.096 x 45.360
      - 168
-     - 60.9%
-     - +11.9 ps at 937.5 ps (r36)
+     - 61.4%
+     - +11.9 ps at 937.5 ps (r39)
      - 0
    * - block
      - 68.688 x 743.040
      - 2,752
-     - 58.4%
-     - +30.9 ps at 937.5 ps (r36)
+     - 58.9%
+     - +26.8 ps at 937.5 ps (r39)
      - 0
 
 Slacks are with ideal clocks, before the clock tree. At 937.5 ps,
@@ -508,11 +725,12 @@ timing-driven placement sizes cells for the shorter period: with release
 1.1's RTL the tile's placed cell area rose 2.0% and the two levels stood
 at 59.6%, outside the window (r33). With the exponent maximum as a tree
 and synthesis at 937.5 ps the tile places 1,810.1 um2 of movable cells,
-against 1,812.3 um2 in release 1.1 (r35 and r36). After the back end
-the tile stands at 63.1% and the block at 59.9% over both levels (r31,
-and r37 at 937.5 ps),
-because every tile port got a buffer and the repair added about 130 hold
-buffers a tile, most of them on operand inputs. The 58% target holds at
+against 1,812.3 um2 in release 1.1 (r35 and r36), and the levels stood
+at 58.3% (r37). The spare islands add 0.55% of the die (section Spare
+cells), which gives 58.9% placed (r39). After the back end the levels
+stand at 60.6% over both without taps (r39, 59.9% in r37), because every
+tile port got a buffer and the repair added about 150 hold buffers a
+tile, most of them on operand inputs. The 58% target holds at
 placement, and the die area goal of the Block outline section carries it
 at sign-off.
 

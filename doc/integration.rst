@@ -157,9 +157,10 @@ loads. The figures below are the late clock arrivals at the clock pins of
 every flip-flop, tiles included, counted from the input of the
 ``BUFx4_ASAP7_75t_R`` that drives the pin, under the function mode
 constraints with their 5% derate. They were measured flat with sign-off's
-final netlists and parasitics of both levels, by ``make clock-insertion``
-at SS on the layouts of release 1.2 (r37), and by the same script at FF in
-a session of its own on the layouts of r31, which was not repeated. On
+final netlists and parasitics of both levels on the layouts of release
+1.3 (r39), by ``make clock-insertion`` at SS and by ``make
+clock-insertion-ff``, the same script at FF in a session of its own. The
+counts include the 205 spare flip-flops, which are sinks of the trees. On
 the layouts of r29 the hand-off set's own extraction gave figures up to
 2.6 ps lower.
 
@@ -174,34 +175,35 @@ the layouts of r29 the hand-off set's own extraction gave figures up to
      - skew
    * - ``clk``
      - SS
-     - 35,373
-     - 333.0 ps
-     - 360.2 ps
-     - 27.2 ps
+     - 35,576
+     - 327.4 ps
+     - 357.6 ps
+     - 30.2 ps
    * - ``clk``
      - FF
-     - 35,373
-     - 211.7 ps
-     - 229.0 ps
-     - 17.4 ps
+     - 35,576
+     - 209.3 ps
+     - 228.2 ps
+     - 18.9 ps
    * - ``apb_pclk``
      - SS
-     - 63
-     - 57.3 ps
-     - 59.2 ps
-     - 1.9 ps
+     - 65
+     - 57.7 ps
+     - 60.4 ps
+     - 2.7 ps
    * - ``apb_pclk``
      - FF
-     - 63
-     - 31.4 ps
-     - 33.2 ps
-     - 1.8 ps
+     - 65
+     - 32.0 ps
+     - 35.0 ps
+     - 3.0 ps
 
 On the layouts of r29 the driver accounted for 12.1 ps of the ``clk``
 figures at SS and 5.4 ps at FF, and with the early derate the earliest
 ``clk`` arrival was 283.4 ps at SS and 181.6 ps at FF. These were not
-measured again on r31 or r37, whose tile trees (168.0 and 170.0 ps) and
-trunks (193.8 and 191.9 ps, 194.1 ps in r29) barely moved. The models give ``clk`` a pin capacitance of
+measured again on r31, r37 or r39, whose tile trees (168.0, 170.0 and
+178.0 ps) and trunks (193.8, 191.9 and 193.0 ps, 194.1 ps in r29) moved
+little. The models give ``clk`` a pin capacitance of
 2.84 fF at SS and 3.30 fF at FF, in release 1.2 (r37) as before. The insertion at every flip-flop is
 limited to 595 ps at SS and the skew to 100 ps (Specification, "Clock
 insertion").

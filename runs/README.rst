@@ -278,3 +278,15 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,876 (tile), 535 (block)
      - ``r38_release_1_2.rst``
+   * - r39
+     - both levels with spare islands, at 937.5 ps
+     - the four configurations whole with ``--record``, SIGNOFF PASS in
+       all four; own checks 16 of 16
+     - at 937.5 ps: +22.9 (tile), +46.7 (block), +33.8 (flat); at
+       1111 ps: +163.3, +220.2, +207.3
+     - 0
+     - +12.0 (tile), +6.3 (block), +5.2 (flat)
+     - 0
+     - 0 judged markers
+     - 1,896 (tile), 584 (block)
+     - ``r39_spare_base.rst``

@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r37 (the four configurations with --record, on the layouts of r36).
+Written by scripts/signoff_summary.py from the report.json of each whole run of r39 (the four configurations with --record, on the spare-equipped layouts).
 
 merino_slice
 ------------
@@ -28,7 +28,7 @@ Verdict: PASS.
      - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 191 of 191 covered
    * - mutants
      - pass
-     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build12/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build12/signoff/merino_slice/mutants/mutants.csv
+     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice/mutants/mutants.csv
    * - gatesim
      - pass
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
@@ -61,16 +61,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12853 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12919 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 50143 pins; total: 3.836 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 50530 pins; total: 3.857 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.16443 % (at most 0.8), 1.15 mV at clkbuf_leaf_2__02188_ (21.114, 23.49); drop/VSS: 0.14829 % (at most 0.8), 1.04 mV at clkbuf_0__02186_ (60.75, 31.32)
+     - drop/VDD: 0.14286 % (at most 0.8), 1 mV at clkbuf_0__02186_ (56.052, 32.13); drop/VSS: 0.13357 % (at most 0.8), 0.935 mV at clkbuf_leaf_8_clk (17.442, 36.72)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -82,16 +82,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 12830 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12830 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - output_setup/func/SS: 0.15485 ns (at least 0), up_format[2][0]$_DFF_P_/QN to up_out_format[0]; setup/func/SS: 0.20174 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D
+     - output_setup/func/SS: 0.16329 ns (at least 0), down_wr_vector[2]$_DFF_P_/QN to down_out_wr_vector[2]; setup/func/SS: 0.19644 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D
    * - clocks
      - pass
-     - tree/func: 2184 clock pins; port_skew/func/SS/clk: 0.0061511 ns (at most 0.05555), u_cascade_add.c1_side[1]$_DFF_P_/CLK at 0.1554, mean 0.1492; 0 of 1610 port registers over
+     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.014947 ns (at most 0.05555), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1402, mean 0.1551; 0 of 1610 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst rebuffer85/A 0.1622 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.754 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst rebuffer43/A 0.178 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.484 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -109,7 +109,7 @@ Verdict: PASS.
      - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - cell_area_um2: 1875.8 (at most 1890)
+     - cell_area_um2: 1895.6 (at most 1906.1)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
@@ -142,7 +142,7 @@ Verdict: PASS.
      - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 191 of 191 covered
    * - mutants
      - pass
-     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build12/signoff/merino_slice_g1067/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build12/signoff/merino_slice_g1067/mutants/mutants
+     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice_g1067/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice_g1067/mutants/mutants
    * - gatesim
      - pass
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
@@ -175,16 +175,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12853 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12919 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 50143 pins; total: 4.514 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
+     - annotated: 100 % (at least 95), of 50530 pins; total: 4.539 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.19329 % (at most 0.8), 1.35 mV at clkbuf_leaf_2__02188_ (21.114, 23.49); drop/VSS: 0.17357 % (at most 0.8), 1.21 mV at clkbuf_0__02186_ (60.75, 31.32)
+     - drop/VDD: 0.16743 % (at most 0.8), 1.17 mV at clkbuf_0__02186_ (56.052, 32.13); drop/VSS: 0.15786 % (at most 0.8), 1.1 mV at clkbuf_leaf_8_clk (17.442, 36.72)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -196,16 +196,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 12830 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12830 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.028236 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D; output_setup/func/SS: 0.15635 ns (at least 0), up_format[2][0]$_DFF_P_/QN to up_out_format[0]
+     - setup/func/SS: 0.022937 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D; output_setup/func/SS: 0.16479 ns (at least 0), down_wr_vector[2]$_DFF_P_/QN to down_out_wr_vector[2]
    * - clocks
      - pass
-     - tree/func: 2184 clock pins; port_skew/func/SS/clk: 0.0061511 ns (at most 0.046875), u_cascade_add.c1_side[1]$_DFF_P_/CLK at 0.1554, mean 0.1492; 0 of 1610 port registers over
+     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.014947 ns (at most 0.046875), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1402, mean 0.1551; 0 of 1610 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst rebuffer85/A 0.1622 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.754 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst rebuffer43/A 0.178 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.484 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -223,7 +223,7 @@ Verdict: PASS.
      - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - cell_area_um2: 1875.8 (at most 1890); period_ns: 0.9375 (at most 0.9375)
+     - cell_area_um2: 1895.6 (at most 1906.1); period_ns: 0.9375 (at most 0.9375)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
@@ -289,16 +289,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7399 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7785 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 17653 pins; total: 63.57 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18748 pins; total: 64 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.77571 % (at most 1.2), 5.43 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.87243 % (at most 1.2), 6.11 mV at g_slice[15].u_slice (35.612, 705.24)
+     - drop/VDD: 0.77986 % (at most 1.2), 5.46 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.87729 % (at most 1.2), 6.14 mV at g_slice[14].u_slice (35.612, 659.88)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -310,16 +310,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7339 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7339 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.19612 ns (at least 0), u_ctrl.u_accumulator.u_add.c1_reverse$_DFF_P_/QN to u_ctrl.u_accumulator.u_add.c2_sum[26]$_DFF_P_/D; output_setup/func/SS: 0.33052 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
+     - setup/func/SS: 0.22017 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.31422 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.01682 ns (at most 0.05555), u_ctrl.u_preload.wr_bank$_DFF_P_/CLK at 0.3353, mean 0.3185; 0 of 79 port registers over
+     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012845 ns (at most 0.05555), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst g_slice[8].u_slice/scan_en 0.1002 ns (at most 0.2966); capacitance/func/SS: 0 pins over; worst _04261_/Y 2.63 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -403,16 +403,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7399 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7785 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 17653 pins; total: 74.68 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18748 pins; total: 75.3 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.91114 % (at most 1.2), 6.38 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 1.0246 % (at most 1.2), 7.17 mV at g_slice[13].u_slice (35.612, 614.52)
+     - drop/VDD: 0.91729 % (at most 1.2), 6.42 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 1.0319 % (at most 1.2), 7.22 mV at g_slice[14].u_slice (35.612, 659.88)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -424,16 +424,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7339 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7339 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.022615 ns (at least 0), u_ctrl.u_accumulator.u_add.c1_reverse$_DFF_P_/QN to u_ctrl.u_accumulator.u_add.c2_sum[26]$_DFF_P_/D; output_setup/func/SS: 0.15702 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
+     - setup/func/SS: 0.046669 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.14072 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 508 clock pins; port_skew/func/SS/clk: 0.01682 ns (at most 0.046875), u_ctrl.u_preload.wr_bank$_DFF_P_/CLK at 0.3353, mean 0.3185; 0 of 79 port registers over
+     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012845 ns (at most 0.046875), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst g_slice[8].u_slice/scan_en 0.1002 ns (at most 0.2966); capacitance/func/SS: 0 pins over; worst _04261_/Y 2.63 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
