@@ -687,8 +687,13 @@ Spare list
 island, clock domain and location) from its placed and routed DEF into
 the hand-off set, and fails if any spare's cell, place or orientation
 changed after placement, an input left its tie nets, or a tile island
-lacks a spare type. It also gives the largest distance from a tile cell
-to an island.
+lacks a spare type. It also gives the largest distance from a cell to
+an island, measured from the cell's centre to the island's outline. On
+the layouts of r39 every tile cell lies within 14.09 um of an island
+with every type. At the block level the control region's cells lie
+within 12.15 um of an island with flip-flops and the strip's within 11.50
+um of a strip island, while the port buffers at the channel's east end
+lie up to 31.64 um from chan0, which serves the cascade entry.
 
 Utilization
 -----------
@@ -729,8 +734,8 @@ against 1,812.3 um2 in release 1.1 (r35 and r36), and the levels stood
 at 58.3% (r37). The spare islands add 0.55% of the die (section Spare
 cells), which gives 58.9% placed (r39). After the back end the levels
 stand at 60.6% over both without taps (r39, 59.9% in r37), because every
-tile port got a buffer and the repair added about 150 hold buffers a
-tile, most of them on operand inputs. The 58% target holds at
+tile port got a buffer and the repair added about 190 hold buffers a
+tile (r39), most of them on operand inputs. The 58% target holds at
 placement, and the die area goal of the Block outline section carries it
 at sign-off.
 

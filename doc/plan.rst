@@ -30,6 +30,7 @@ datapath, and the Interface chapter fixes every port and register.
    constraints
    floorplan
    integration
+   eco
    design_review
 
 Levels

@@ -7,6 +7,7 @@ endif
 STAMP ?= sh scripts/stamp.sh
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 ECO ?=
@@ -125,7 +126,7 @@ $(ECO_DIR)/merino_slice_typical.lib $(ECO_DIR)/merino_slice_fast.lib: $(ECO_DIR)
 eco: eco-arguments $(ECO_DIR)/final.gds $(ECO_VIEWS_$(LEVEL))
 
 eco-signoff: eco
-	$(SIGNOFF) run signoff/$(LEVEL)_eco_$(ECO).toml -j 8 --out build/signoff/eco_$(ECO)
+	$(SIGNOFF) run signoff/$(LEVEL)_eco_$(ECO).toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/eco_$(ECO)
 
 # both trials again from the change files, after the bases
 eco-trial:

@@ -290,3 +290,14 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,896 (tile), 584 (block)
      - ``r39_spare_base.rst``
+   * - r40
+     - the metal-only ECO stage, a trial on each level at 937.5 ps
+     - ``make eco-trial``, then each trial's configuration whole with
+       ``--record``: SIGNOFF PASS in both, ``frozen`` 20 of 20
+     - +23.6 (tile trial), +46.7 (block trial)
+     - 0
+     - +12.0 (tile trial), +6.3 (block trial)
+     - 0
+     - 0 judged markers
+     - 1,896 (tile), 584 (block)
+     - ``r40_eco_trials.rst``
