@@ -301,3 +301,15 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,896 (tile), 584 (block)
      - ``r40_eco_trials.rst``
+   * - r41
+     - both levels, release 1.3 (``892b753``)
+     - ``make signoff`` with the release bars from a clean clone, 20 of
+       20 checks passed, SIGNOFF PASS in all four configurations
+     - at 937.5 ps: +22.9 (tile), +46.7 (block), +33.8 (flat); at
+       1111 ps: +163.3, +220.2, +207.3
+     - 0
+     - +12.0 (tile), +6.3 (block), +5.2 (flat)
+     - 0
+     - 0 judged markers
+     - 1,896 (tile), 584 (block)
+     - ``r41_release_1_3.rst``
