@@ -270,4 +270,5 @@ and the metal-only ECO stage (release 1.3).
      - The stage routes within a fixed layer range for each level and
        fails on any change outside it, and each configuration freezes
        every other layer by that rule.
-     - ``make eco-trial`` on the release base (r40)
+     - ``make eco-trial`` on the base of r40 and again on the release
+       base (r41), both trials byte for byte
