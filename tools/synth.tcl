@@ -2,7 +2,12 @@ set sources [lassign $argv level]
 if {$level ni {merino_slice merino_mac}} {
   error "usage: synth.tcl merino_slice|merino_mac RTL_FILES..."
 }
+
+# results in build/LEVEL, or in SYNTH_OUT where it is set
 set out build/$level
+if {[info exists ::env(SYNTH_OUT)] && $::env(SYNTH_OUT) ne ""} {
+  set out $::env(SYNTH_OUT)
+}
 file mkdir $out
 set_thread_count 4
 
