@@ -16,8 +16,6 @@ file mkdir $reports
 
 set ::clock_tree_built 1
 read_scenes $::env(INPUT_DB) $reports eco
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # edits
@@ -141,6 +139,7 @@ foreach iterm $touched {
   }
 }
 set reroute {}
+set extend {}
 set trim {}
 dict for {name pins} $before {
   set net [$block findNet $name]
@@ -167,24 +166,36 @@ dict for {name pins} $before {
   if {$after eq $pins} {
     continue
   }
-  # a net that only lost pins keeps its wires less the branches to them
+  # A new net is routed whole. A net that lost pins keeps its wires less the
+  # branches to them, and a net that gained pins keeps its wires on every
+  # layer and has only the new pins routed to them.
   set gained 0
+  set lost 0
   foreach pin $after {
     if {$pin ni $pins} {
       set gained 1
     }
   }
-  if {$gained || $name in $new_nets} {
+  foreach pin $pins {
+    if {$pin ni $after} {
+      set lost 1
+    }
+  }
+  if {$name in $new_nets} {
     lappend reroute $name
   } else {
-    lappend trim $name
+    if {$lost} {
+      lappend trim $name
+    }
+    if {$gained} {
+      lappend extend $name
+    }
   }
   puts "eco: $name, [llength $pins] pins before and [llength $after] after"
 }
 
-# timing of the patched netlist. The timer takes sign-off's parasitics for
-# the nets that the edits leave alone and keeps the placement estimate for
-# the changed ones, which are left out of the files it reads.
+# sign-off's parasitics of the base without the changed nets, for which the
+# timing before routing keeps the placement estimate
 proc filter_spef {source target skip} {
   set input [open $source]
   set output [open $target w]
@@ -221,52 +232,18 @@ proc filter_spef {source target skip} {
   return $found
 }
 
-estimate_parasitics -placement
-set changed [lmap name [concat $reroute $trim] {string map {\\ ""} $name}]
-set old {}
-foreach name [concat $reroute $trim] {
-  if {$name ni $new_nets} {
-    lappend old [string map {\\ ""} $name]
-  }
-}
-foreach {corner spef} [list slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)] {
-  set filtered $reports/eco_parasitics_$corner.spef
-  set found [filter_spef $spef $filtered $changed]
-  foreach name $old {
-    if {$name ni $found} {
+set changed [lsort -unique [concat $reroute $extend $trim]]
+set skip [lmap name $changed {string map {\\ ""} $name}]
+foreach {spef target} [list $::env(SPEF_SLOW) $::env(OUTPUT_SPEF_SLOW) $::env(SPEF_FAST) $::env(OUTPUT_SPEF_FAST)] {
+  set found [filter_spef $spef $target $skip]
+  foreach name $changed {
+    if {$name ni $new_nets && [string map {\\ ""} $name] ni $found} {
       fail "$spef has no net $name"
     }
   }
-  foreach mode {func shift} {
-    read_spef -corner ${mode}_$corner $filtered
-  }
 }
 
-set negative {}
-set file [open $reports/eco_timing.rpt w]
-puts $file "worst slack of the patched netlist at CORE_PERIOD $::env(CORE_PERIOD) ps"
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  foreach {side check} {max setup min hold} {
-    set slack [worst_slack -$side -scene $scene]
-    puts $file [format "%-11s %-5s %10.2f" $scene $check $slack]
-    if {$slack < 0} {
-      lappend negative "$scene $check [format %.2f $slack]"
-    }
-  }
-}
-foreach name [concat $reroute $trim] {
-  puts $file "\nworst setup path through $name"
-  close $file
-  report_checks -path_delay max -scenes func_slow -through [get_nets [string map {\\ ""} $name]] -fields {slew cap fanout} >> $reports/eco_timing.rpt
-  set file [open $reports/eco_timing.rpt a]
-}
-close $file
-puts [exec head -n 10 $reports/eco_timing.rpt]
-if {[llength $negative] > 0} {
-  fail "negative slack after the edits ([join $negative {, }]), see $reports/eco_timing.rpt"
-}
-
-# the nets to route anew lose their wires; the others keep theirs
+# new nets lose what wires they had; the others keep theirs
 foreach name $reroute {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -274,45 +251,60 @@ foreach name $reroute {
   }
 }
 write_def $::env(OUTPUT_DEF)
+write_db $::env(OUTPUT_DB)
 
-# changed nets, and for those to trim the pins that stay and those that went
+# changed nets, and for those that keep their wires the pins that stay,
+# went or came, with their shapes
+proc pin_shapes {file block name kind pin} {
+  set slash [string last / $pin]
+  set instance [string range $pin 0 [expr {$slash - 1}]]
+  set mterm [string range $pin [expr {$slash + 1}] end]
+  if {$instance eq "PIN"} {
+    foreach bpin [[$block findBTerm $mterm] getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $file "pin $name $kind PIN $mterm [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    return
+  }
+  set inst [$block findInst $instance]
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst findITerm $mterm] getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      puts $file "pin $name $kind $instance $mterm [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+}
+
 set file [open $::env(NETS_FILE) w]
 foreach name $reroute {
   puts $file "reroute $name"
 }
 foreach name $trim {
   puts $file "trim $name"
-  set net [$block findNet $name]
-  foreach pin [dict get $before $name] {
-    set slash [string last / $pin]
-    set instance [string range $pin 0 [expr {$slash - 1}]]
-    set mterm [string range $pin [expr {$slash + 1}] end]
-    if {$instance eq "PIN"} {
-      set bterm [$block findBTerm $mterm]
-      set kind [expr {[$bterm getNet] eq $net ? "keep" : "drop"}]
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          puts $file "pin $name $kind PIN $mterm [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-        }
-      }
-      continue
+}
+foreach name $extend {
+  puts $file "extend $name"
+}
+foreach name [lsort -unique [concat $trim $extend]] {
+  set pins [dict get $before $name]
+  set after [pin_names [$block findNet $name]]
+  foreach pin [lsort -unique [concat $pins $after]] {
+    if {$pin ni $pins} {
+      set kind add
+    } elseif {$pin ni $after} {
+      set kind drop
+    } else {
+      set kind keep
     }
-    set inst [$block findInst $instance]
-    set iterm [$inst findITerm $mterm]
-    set kind [expr {[$iterm getNet] eq $net ? "keep" : "drop"}]
-    set transform [$inst getTransform]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL"} {
-          continue
-        }
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        $transform apply $rect
-        puts $file "pin $name $kind $instance $mterm [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
-      }
-    }
+    pin_shapes $file $block $name $kind $pin
   }
 }
 close $file

@@ -48,6 +48,7 @@ class Technology:
                     self.vias[name].append((via_layer, tuple(float(word) for word in words[1:5])))
         if scale is None:
             raise ValueError(f"{path}: no DATABASE MICRONS")
+        self.scale = scale
         self.widths = {layer: round(width * scale) for layer, width in self.widths.items()}
         self.vias = {
             name: [(layer, tuple(round(value * scale) for value in box)) for layer, box in rects]
@@ -284,9 +285,8 @@ def path_shapes(path, technology, vias):
     return shapes
 
 
-def path_ends(path, technology):
-    """Squares of half the width at both ends of a wire segment, none for a
-    via or a patch alone."""
+def path_points(path):
+    """The points of a wiring path up to its first via or patch."""
     points = []
     index = 1
     while index < len(path) and path[index] == "(":
@@ -296,6 +296,13 @@ def path_ends(path, technology):
         y = points[-1][1] if y == "*" else int(y)
         points.append((x, y))
         index = close + 1
+    return points
+
+
+def path_ends(path, technology):
+    """Squares of half the width at both ends of a wire segment, none for a
+    via or a patch alone."""
+    points = path_points(path)
     if len(points) < 2:
         return []
     half = technology.widths[path[0]] // 2

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
+source [file dirname $flow_dir]/tools/net_layers.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
@@ -13,23 +14,31 @@ read_def $::env(INPUT_DEF)
 set block [ord::get_db_block]
 
 set reroute {}
+set extend {}
 set file [open $::env(NETS_FILE)]
 foreach line [split [read $file] "\n"] {
   set words [regexp -all -inline {\S+} $line]
-  if {[lindex $words 0] eq "reroute"} {
-    lappend reroute [lindex $words 1]
+  switch -- [lindex $words 0] {
+    reroute {
+      lappend reroute [lindex $words 1]
+    }
+    extend {
+      lappend extend [lindex $words 1]
+    }
   }
 }
 close $file
-if {[llength $reroute] == 0} {
+set routed [concat $reroute $extend]
+if {[llength $routed] == 0} {
   fail "$::env(NETS_FILE) names no net to route"
 }
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+foreach name $routed {
+  if {[$block findNet $name] eq "NULL"} {
     fail "no net $name in $::env(INPUT_DEF)"
   }
-  if {[$net getWire] ne "NULL"} {
+}
+foreach name $reroute {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
     fail "net $name still has wires"
   }
 }
@@ -62,30 +71,64 @@ proc hold_net {net} {
 
 set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $reroute} {
+  if {[$net isSpecial] || [$net getName] in $routed} {
     continue
   }
   hold_net $net
   incr held
 }
-puts "eco: $held nets held, [llength $reroute] to route: $reroute"
+puts "eco: $held nets held, [llength $reroute] to route whole: $reroute"
+puts "eco: [llength $extend] to extend from their wires: $extend"
 
-# the changed nets within the ECO's layers and the level's own
+# The changed nets keep to the ECO's layers and the level's own. While the
+# extensions are routed, the level's range stays the design's, since the
+# router routes anew any net with wire above it, and an extended net keeps
+# its wire on every layer.
 lassign [split $::env(ECO_LAYERS) -] eco_bottom eco_top
 lassign [split $routing_layers -] level_bottom level_top
 set tech [ord::get_db_tech]
 set bottom [expr {[[$tech findLayer $eco_bottom] getRoutingLevel] > [[$tech findLayer $level_bottom] getRoutingLevel] ? $eco_bottom : $level_bottom}]
 set top [expr {[[$tech findLayer $eco_top] getRoutingLevel] < [[$tech findLayer $level_top] getRoutingLevel] ? $eco_top : $level_top}]
-set_routing_layers -signal $bottom-$top
-global_route -verbose -guide_file $reports/eco_route.guide
-
-set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-set file [open $reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "router violations after the ECO's route: $violations"
-if {$violations > 0} {
-  fail "$violations router violations, see $reports/eco_route_drc.rpt"
+foreach name $routed {
+  if {[llength [get_nets -quiet $name]] != 1} {
+    fail "the router finds no net $name to keep to $bottom-$top"
+  }
 }
+keep_net_layers $bottom-$top $routed
+set_thread_count $route_threads
+
+proc route_pass {names layers report} {
+  global reports
+  if {[llength $names] == 0} {
+    return
+  }
+  lassign [split $layers -] low high
+  set_routing_layers -signal $layers
+  global_route -verbose -guide_file $reports/$report.guide
+  detailed_route -output_drc $reports/${report}_drc.rpt -bottom_routing_layer $low -top_routing_layer $high -verbose 1
+  set file [open $reports/${report}_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "router violations after $report: $violations"
+  if {$violations > 0} {
+    fail "$violations router violations, see $reports/${report}_drc.rpt"
+  }
+}
+
+# The extensions go first, with the new nets held. The router moves wires
+# that are not held to make way for others, so the extended nets are held in
+# turn while the new nets are routed.
+foreach name $reroute {
+  [$block findNet $name] setSpecial
+}
+route_pass $extend $routing_layers eco_extend
+write_def $::env(EXTENDED_DEF)
+
+foreach name $extend {
+  hold_net [$block findNet $name]
+}
+foreach name $reroute {
+  [$block findNet $name] clearSpecial
+}
+route_pass $reroute $bottom-$top eco_route
 write_def $::env(OUTPUT_DEF)

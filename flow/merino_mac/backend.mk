@@ -26,7 +26,7 @@ $(MAC_DIR)/scan_stitch.odb: $(MAC_DIR)/scan_stitch.stamp
 # clock trunk, trees and repair
 
 $(MAC_DIR)/cts.stamp: $(MAC_DIR)/scan_stitch.odb $(MAC_TILE_TIMING) FORCE
-	@$(STAMP) $@ $< $(MAC_TILE_TIMING) $(MAC_BACKEND_TCL) flow/scan_order.tcl $(MAC_FLOW)/cts.tcl $(MAC_MODES_SDC)
+	@$(STAMP) $@ $< $(MAC_TILE_TIMING) $(MAC_BACKEND_TCL) flow/scan_order.tcl $(MAC_FLOW)/cts.tcl tools/net_layers.tcl $(MAC_MODES_SDC)
 
 $(MAC_DIR)/cts.odb: $(MAC_DIR)/cts.stamp
 	$(call run_stage,$(MAC_FLOW)/cts.tcl,$(MAC_DIR)/logs/cts.log,$(MAC_BACKEND_ENV) INPUT_DB=$(MAC_DIR)/scan_stitch.odb OUTPUT_DB=$@)

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/merino_mac/settings.tcl
+source [file dirname $flow_dir]/tools/net_layers.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
@@ -105,7 +106,7 @@ create_ndr -name clock_trunk -spacing $trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
+keep_net_layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 detailed_placement
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM
