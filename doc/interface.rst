@@ -305,6 +305,18 @@ completes with ``apb_pslverr`` high, reads 0 and writes nothing. Writes to
      - RO
      -
      - a preload is incomplete
+   * -
+     -
+     - [2] ``ENABLED``
+     - RO
+     -
+     - the core domain's copy of ``CTRL.ENABLE``
+   * -
+     -
+     - [7:4] ``REV``
+     - RO
+     - 1
+     - metal revision of the block
    * - 0x008
      - ``ERROR``
      - [0] ``ACC_COLLISION``
@@ -355,6 +367,64 @@ through the same handshake, and a read that starts ten ``apb_pclk``
 periods after the write sees it clear. Where an error and its clear meet
 in the same cycle, the flag stays set. ``STATUS`` is read through
 synchronizers too.
+
+Revision and ENABLED
+~~~~~~~~~~~~~~~~~~~~
+
+``REV`` is the metal revision of the block. ``REV`` and ``ENABLED`` exist
+from metal revision 1 (release 1.4), which reads 1 in ``REV``. On release
+1.3 both fields read 0, as unlisted bits do, so software reads ``REV`` to
+tell the two apart and to learn whether ``ENABLED`` exists. ``ID`` is the
+same in both.
+
+``ENABLED`` shows the core domain's copy of ``CTRL.ENABLE``, the value
+that the slices act on, through a synchronizer of two registers in the
+``apb_pclk`` domain. A read starts at the edge that samples its setup
+phase, and returns the copy as the synchronizer's first register sampled
+it two edges earlier. A change of the copy is therefore seen by every read
+that starts at the third ``apb_pclk`` edge after the change or later, that
+is, more than two ``apb_pclk`` periods after it. A read that starts
+earlier returns the value from before the change, so ``ENABLED`` is never
+seen before the core's copy changes. Where the copy changes at edge c,
+slice ``k`` applies it to the operands sampled from edge c + 19 + 3k on,
+so a read can show the new value before the upper slices use it.
+
+``ENABLED`` differs from ``CTRL.ENABLE`` while a write is on its way to
+the core and during a core reset. Adding the handshake's bound and the
+synchronizer's gives the reads that must show the new value, with edges
+counted as the section Resets counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``ENABLED`` shows the new copy in every read that starts
+   * - a ``CTRL`` write completes
+     - more than seven ``apb_pclk`` periods plus five ``clk`` periods
+       after the write completes
+   * - an APB reset, which clears ``CTRL`` and then the copy (reads 0)
+     - more than seven ``apb_pclk`` periods plus five ``clk`` periods
+       after edge 0 of the APB reset
+   * - a core reset, which clears the copy (reads 0)
+     - more than two ``apb_pclk`` periods after the third ``clk`` edge
+       that samples ``rst_n`` low
+   * - the end of a core reset, which restores the held value
+     - more than two ``apb_pclk`` periods after edge 2 of the core
+       reset, or for a ``CTRL`` write made during the reset, more than
+       seven ``apb_pclk`` periods plus five ``clk`` periods after edge 2
+
+Where ``clk`` runs more than five times as fast as ``apb_pclk``, as it
+does at both speed grades, the reads that follow a write or an APB reset
+are those that start at the eighth ``apb_pclk`` edge after it or later.
+Reads before that bound can still return the old value.
+
+A core reset clears the copy one ``clk`` cycle after the reset level that
+``CORE_RESET`` shows rises, and the copy takes its held value one cycle
+after that level falls. ``ENABLED`` therefore reads 0 in every read that
+shows ``CORE_RESET`` set, except that the first such read of a reset can
+still return 1 where its synchronizers sampled within that cycle. For the
+same reason, the first read that shows ``CORE_RESET`` clear after the
+reset can still return ``ENABLED`` as 0.
 
 Resets
 ------
