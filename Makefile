@@ -27,10 +27,14 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 -include flow/stack.mk
 -include flow/pictures.mk
 -include flow/eco.mk
+-include flow/eco_source.mk
 
 # the project's own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
 -include tb/bench.mk
+
+# the metal revision that the release signs off, with its checks
+-include flow/revision.mk
 
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
@@ -89,12 +93,14 @@ check-design:
 	signoff run signoff/merino_mac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
-# the whole sign-off: both levels rebuilt to GDS and signed off, then the project's own checks
-# and the hand-off set with its model check and the two-block stack
+# the whole sign-off: the tile at both grades, the base block with the metal
+# revision applied and signed off at both grades, then the project's own
+# checks, the hand-off set, its model check and the two-block stack, all on
+# the revision. The base block's own runs are release 1.3's (mac-signoff,
+# mac-signoff-g1067).
 .PHONY: signoff
 signoff:
-	REQUIRE_FINAL=1 scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 flat-timing flat-timing-900 clock-insertion scan-shift scan-report spare-list slvt-share fourstate check-floorplan \
-	  handoff check-handoff-paths check-models stack-timing stack-timing-900 stack-seam clock-insertion-ff
+	env $(REVISION_VARIABLES) scripts/run_checks.sh slice-signoff slice-signoff-g1067 rev-signoff rev-signoff-g1067 $(REVISION_CHECKS)
 
 # the block's feed points against the pattern that the integration notes give
 .PHONY: check-power-feed

@@ -10,9 +10,11 @@ SLICE_DIR ?= build/merino_slice
 MAC_FLOW ?= flow/merino_mac
 FLOW_COMMON ?= flow/common.tcl
 
-# the routed levels that the views come from
+# the routed levels that the views come from, and the change file when the
+# block is a metal revision of its base
 HANDOFF_MAC_DIR ?= $(MAC_DIR)
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
+REVISION_CHANGES ?=
 HANDOFF_DIR ?= build/handoff
 STACK_DIR ?= build/stack
 
@@ -24,11 +26,13 @@ MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode
 # the same constraints at the 900 MHz mission's period
 MAC_MODE_SDC_900 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac_900mhz.$(mode).sdc)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
-  merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
+  merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900) \
+  $(if $(REVISION_CHANGES),$(HANDOFF_DIR)/merino_mac.def)
 
 .PHONY: handoff check-models stack-timing
 
 handoff: $(HANDOFF_FILES)
+	@echo "note  reads $(HANDOFF_MAC_DIR)/final.odb, final.gds and final.def, the base's $(MAC_DIR)/place.def, the tile's $(HANDOFF_SLICE_DIR) views, final.odb and final.v$(if $(REVISION_CHANGES), and $(REVISION_CHANGES))"
 
 # models and abstract, one corner a session, with the netlist and the wires
 # from the slow session
@@ -82,6 +86,10 @@ $(HANDOFF_DIR)/merino_mac.gds: $(HANDOFF_MAC_DIR)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+$(HANDOFF_DIR)/merino_mac.def: $(HANDOFF_MAC_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 $(HANDOFF_DIR)/merino_slice.v: $(HANDOFF_SLICE_DIR)/final.v
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -93,17 +101,18 @@ $(HANDOFF_DIR)/merino_slice.lef $(SLICE_LIBS): $(HANDOFF_DIR)/%: $(HANDOFF_SLICE
 $(HANDOFF_DIR)/merino_mac.pins.csv: $(HANDOFF_DIR)/merino_mac.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< merino_mac $@
 
-# spare cells of each level, checked after routing against its placement
+# spare cells of each level, checked after routing against its placement;
+# a metal revision keeps the base's placement and marks the spares it uses
 
 $(HANDOFF_DIR)/merino_slice.spares.csv: $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF_SLICE_DIR)/final.def scripts/spare_list.py
 	@mkdir -p $(dir $@)
 	python3 scripts/spare_list.py merino_slice $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF_SLICE_DIR)/final.def $@ \
 	  --placed-list $(HANDOFF_SLICE_DIR)/reports/spares_placed.txt
 
-$(HANDOFF_DIR)/merino_mac.spares.csv: $(HANDOFF_MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $(HANDOFF_SLICE_DIR)/merino_slice.lef scripts/spare_list.py
+$(HANDOFF_DIR)/merino_mac.spares.csv: $(MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $(HANDOFF_SLICE_DIR)/merino_slice.lef scripts/spare_list.py $(REVISION_CHANGES)
 	@mkdir -p $(dir $@)
-	python3 scripts/spare_list.py merino_mac $(HANDOFF_MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $@ \
-	  --placed-list $(HANDOFF_MAC_DIR)/reports/spares_placed.txt --tile-lef $(HANDOFF_SLICE_DIR)/merino_slice.lef
+	python3 scripts/spare_list.py merino_mac $(MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $@ \
+	  --placed-list $(MAC_DIR)/reports/spares_placed.txt --tile-lef $(HANDOFF_SLICE_DIR)/merino_slice.lef $(if $(REVISION_CHANGES),--changes $(REVISION_CHANGES))
 
 # each corner's model against the routed block with its tiles' netlists and
 # the same wires, under the same constraints, over a sweep of input slews and
@@ -117,6 +126,7 @@ LAYOUT_ENV := BLOCK_NETLIST=$(HANDOFF_DIR)/merino_mac.v BLOCK_SPEF=$(HANDOFF_DIR
 
 check-models: $(MAC_LIBS) $(addprefix $(HANDOFF_DIR)/,merino_mac.v merino_mac.spef merino_slice.v merino_slice.spef)
 	@mkdir -p $(MODEL_CHECK_DIR)
+	@echo "note  reads $^, written from $(HANDOFF_MAC_DIR)/final.odb"
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  start=$$(date +%s); \
@@ -142,6 +152,7 @@ check-models: $(MAC_LIBS) $(addprefix $(HANDOFF_DIR)/,merino_mac.v merino_mac.sp
 
 stack-timing: $(HANDOFF_DIR)/merino_mac.lef $(HANDOFF_DIR)/merino_mac_slow.lib $(HANDOFF_DIR)/merino_mac_fast.lib
 	@mkdir -p $(STACK_DIR)
+	@echo "note  reads $^"
 	@status=0; \
 	for corner in slow fast; do \
 	  env CORNER=$$corner BLOCK_LEF=$(HANDOFF_DIR)/merino_mac.lef BLOCK_LIB=$(HANDOFF_DIR)/merino_mac_$$corner.lib \
@@ -160,4 +171,5 @@ stack-timing-900:
 # no hand-off file names a path of the build machine
 .PHONY: check-handoff-paths
 check-handoff-paths: $(HANDOFF_FILES)
+	@echo "note  reads every file in $(HANDOFF_DIR)"
 	python3 scripts/check_handoff_paths.py $(HANDOFF_DIR)

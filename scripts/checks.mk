@@ -12,15 +12,27 @@ CELL_MODELS := $(CHECKS_DIR)/cells.v
 
 # both levels as a whole sign-off run leaves them, else as placed with estimated wires
 SIGNOFF_OUT ?= build/signoff
-FINAL_FILES := $(foreach level,merino_mac merino_slice,$(SIGNOFF_OUT)/$(level)/layout/final.v $(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+MAC_RUN ?= $(SIGNOFF_OUT)/merino_mac
+SLICE_RUN ?= $(SIGNOFF_OUT)/merino_slice
+run_of = $(if $(filter merino_mac,$(1)),$(MAC_RUN),$(SLICE_RUN))
+FINAL_FILES := $(foreach level,merino_mac merino_slice,$(call run_of,$(level))/layout/final.v $(foreach corner,SS FF,$(call run_of,$(level))/parasitics/$(corner).spef))
+
+# the runs that flat-timing-900 reads; the base's default runs are at 1111 ps already
+MAC_RUN_900 ?= $(MAC_RUN)
+SLICE_RUN_900 ?= $(SLICE_RUN)
+
+# the routed block that the scan report, the spare list and the hand-off
+# judge, and the change file of a metal revision of it
+HANDOFF_MAC_DIR ?= build/merino_mac
+REVISION_CHANGES ?=
 
 # make signoff sets REQUIRE_FINAL, so that a failed whole run is never
 # followed by checks on the placed netlists
 ifneq ($(or $(wildcard $(FINAL_FILES)),$(REQUIRE_FINAL)),)
 CHECK_STAGE := final
-BLOCK_NETLIST := $(SIGNOFF_OUT)/merino_mac/layout/final.v
-TILE_NETLIST := $(SIGNOFF_OUT)/merino_slice/layout/final.v
-parasitics = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+BLOCK_NETLIST := $(MAC_RUN)/layout/final.v
+TILE_NETLIST := $(SLICE_RUN)/layout/final.v
+parasitics = $(call run_of,$(1))/parasitics/$(2).spef
 
 $(FINAL_FILES):
 	@echo "FAIL  $@ is missing: the whole sign-off of both levels has not left its final files"
@@ -50,6 +62,7 @@ endef
 # also give the tile inputs' earliest arrivals against the tile's budgets
 flat-timing: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)
 	@mkdir -p $(CHECKS_DIR)/flat
+	@echo "note  reads $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)"
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
@@ -68,7 +81,7 @@ flat-timing: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS)
 # grade's 937.5 ps that the constraints take by default
 .PHONY: flat-timing-900
 flat-timing-900:
-	@env CORE_PERIOD=1111 $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(CHECKS_DIR)/900mhz
+	@env CORE_PERIOD=1111 $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(CHECKS_DIR)/900mhz MAC_RUN=$(MAC_RUN_900) SLICE_RUN=$(SLICE_RUN_900)
 
 # clock insertion and skew over both levels, and the trunk and a tile's tree each at its level
 clock_inputs = BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,SS) BLOCK_SDC=constraints/merino_mac.func.sdc \
@@ -77,6 +90,7 @@ clock_inputs = BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merin
 
 clock-insertion: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_slice/merino_slice_slow.lib
 	@mkdir -p $(CHECKS_DIR)/clock
+	@echo "note  reads $(BLOCK_NETLIST) $(TILE_NETLIST) $(call parasitics,merino_mac,SS) $(call parasitics,merino_slice,SS) build/merino_slice/merino_slice_slow.lib"
 	@status=0; \
 	for level in tile block flat; do \
 	  LEVEL=$$level $(clock_inputs) $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock/$$level.log 2>&1 || status=1; \
@@ -89,6 +103,7 @@ clock-insertion: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_sli
 .PHONY: clock-insertion-ff
 clock-insertion-ff: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_slice/merino_slice_fast.lib
 	@mkdir -p $(CHECKS_DIR)/clock
+	@echo "note  reads $(BLOCK_NETLIST) $(TILE_NETLIST) $(call parasitics,merino_mac,FF) $(call parasitics,merino_slice,FF) build/merino_slice/merino_slice_fast.lib"
 	@LEVEL=flat CORNER=FF BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(call parasitics,merino_mac,FF) BLOCK_SDC=constraints/merino_mac.func.sdc \
 	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(call parasitics,merino_slice,FF) TILE_SDC=constraints/merino_slice.func.sdc \
 	  TILE_LIBERTY=build/merino_slice/merino_slice_fast.lib $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock/flat_ff.log 2>&1; \
@@ -97,7 +112,7 @@ clock-insertion-ff: $(BLOCK_NETLIST) $(TILE_NETLIST) $(PARASITICS) build/merino_
 
 # SLVT share over the block and sixteen tiles
 slvt-share: $(BLOCK_NETLIST) $(TILE_NETLIST)
-	@echo "note  $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
+	@echo "note  reads $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
 	@scripts/slvt_share.py $(BLOCK_NETLIST) $(TILE_NETLIST)
 
 # the kit's cell models under every flavor's names, for the simulations
@@ -107,17 +122,22 @@ $(CELL_MODELS): scripts/scan_shift.py
 # a pattern shifted through every chain at 100 MHz on the netlists of both levels
 scan-shift: $(CELL_MODELS) $(BLOCK_NETLIST) $(TILE_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/scan
-	@echo "note  $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
+	@echo "note  reads $(CHECK_STAGE) netlists $(BLOCK_NETLIST) and $(TILE_NETLIST)"
 	@scripts/scan_shift.py chains $(BLOCK_NETLIST) $(TILE_NETLIST) $(CELL_MODELS) $(CHECKS_DIR)/scan/chains.hex
 	@status=0; \
 	$(call simulate,scan_shift,$(CELL_MODELS) $(TILE_NETLIST) $(BLOCK_NETLIST) scripts/scan_shift.sv +chains=$(CHECKS_DIR)/scan/chains.hex,$(CHECKS_DIR)/scan/shift.log) > /dev/null || status=1; \
 	$(call verdict,$(CHECKS_DIR)/scan/shift.log,^scan shift passed) && exit $$status
 
-# no control output unknown after reset, on the block's RTL
-fourstate: $(CELL_MODELS)
+# no control output unknown after reset, on the RTL that a design JSON lists
+FOURSTATE_DESIGN ?= design.json
+
+fourstate: $(CELL_MODELS) $(FOURSTATE_DESIGN)
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; \
-	$(call simulate,merino_mac_fourstate_tb,$(CELL_MODELS) $(RTL_merino_mac) tests/fourstate/merino_mac_fourstate_tb.sv,$(CHECKS_DIR)/fourstate.log) > /dev/null || status=1; \
+	@files=$$(scripts/design_files.py $(FOURSTATE_DESIGN)); \
+	test -n "$$files" || { echo "FAIL  $(FOURSTATE_DESIGN) lists no RTL"; exit 1; }; \
+	echo "note  reads $(FOURSTATE_DESIGN): $$files"; \
+	status=0; \
+	$(call simulate,merino_mac_fourstate_tb,$(CELL_MODELS) $$files tests/fourstate/merino_mac_fourstate_tb.sv,$(CHECKS_DIR)/fourstate.log) > /dev/null || status=1; \
 	$(call verdict,$(CHECKS_DIR)/fourstate.log,^four-state check passed) && exit $$status
 
 # cells of each unit at synthesis, as the plan's size table gives them
@@ -125,17 +145,23 @@ unit-cells: build/merino_slice/synth.v build/merino_mac/synth.v build/merino_sli
 	@scripts/unit_cells.py
 
 # scan chains of both routed levels: one clock a chain, equal lengths, links
-# across leaf nets and the hold buffers by the paths they sit on
+# across leaf nets and the hold buffers by the paths they sit on. A metal
+# revision's spare flip-flops in use count as functional flip-flops off the
+# chains, and the block's report gives the scan coverage that they cost.
 .PHONY: scan-report
-scan-report: build/merino_slice/final.odb build/merino_mac/final.odb build/merino_slice/merino_slice.lef
+scan-report: build/merino_slice/final.odb $(HANDOFF_MAC_DIR)/final.odb build/merino_slice/merino_slice.lef $(REVISION_CHANGES)
 	@mkdir -p $(CHECKS_DIR)/scan
 	@status=0; \
 	for level in merino_slice merino_mac; do \
-	  limit=$$([ $$level = merino_mac ] || echo 250); \
-	  env $${limit:+HOLD_BUFFER_LIMIT=$$limit} LEVEL=$$level DB=build/$$level/final.odb TILE_LEF=build/merino_slice/merino_slice.lef REPORT=$(CHECKS_DIR)/scan/$$level.rpt \
+	  if [ $$level = merino_mac ]; then \
+	    inputs="DB=$(HANDOFF_MAC_DIR)/final.odb CHANGES=$(REVISION_CHANGES) TILE_REPORT=$(CHECKS_DIR)/scan/merino_slice.rpt"; \
+	  else \
+	    inputs="DB=build/merino_slice/final.odb HOLD_BUFFER_LIMIT=250"; \
+	  fi; \
+	  env $$inputs LEVEL=$$level TILE_LEF=build/merino_slice/merino_slice.lef REPORT=$(CHECKS_DIR)/scan/$$level.rpt \
 	    $(PNR_RUN) scripts/scan_report.tcl > $(CHECKS_DIR)/scan/$$level.log 2>&1 || status=1; \
 	  $(call verdict,$(CHECKS_DIR)/scan/$$level.log,^scan report: ) || status=1; \
-	  grep -h "^hold buffers\|^links\|^longest\|^spare flip-flops" $(CHECKS_DIR)/scan/$$level.rpt || true; \
+	  grep -h "^hold buffers\|^links\|^longest\|^spare flip-flops\|^used flip-flop\|^functional\|^scan coverage" $(CHECKS_DIR)/scan/$$level.rpt || true; \
 	done; \
 	exit $$status
 
@@ -143,14 +169,21 @@ scan-report: build/merino_slice/final.odb build/merino_mac/final.odb build/merin
 # as the hand-off lists
 HANDOFF_DIR ?= build/handoff
 
+# The placement is always the base's, since a metal revision moves no cell.
 .PHONY: spare-list
-spare-list: build/merino_slice/place.def build/merino_slice/final.def build/merino_mac/place.def build/merino_mac/final.def build/merino_slice/merino_slice.lef
+spare-list: build/merino_slice/place.def build/merino_slice/final.def build/merino_mac/place.def $(HANDOFF_MAC_DIR)/final.def build/merino_slice/merino_slice.lef $(REVISION_CHANGES)
 	@mkdir -p $(CHECKS_DIR)/spares
 	@status=0; \
 	for level in merino_slice merino_mac; do \
-	  tile_lef=$$([ $$level = merino_slice ] || echo build/merino_slice/merino_slice.lef); \
-	  scripts/spare_list.py $$level build/$$level/place.def build/$$level/final.def $(HANDOFF_DIR)/$$level.spares.csv \
-	    --placed-list build/$$level/reports/spares_placed.txt $${tile_lef:+--tile-lef $$tile_lef} > $(CHECKS_DIR)/spares/$$level.log 2>&1 || status=1; \
+	  if [ $$level = merino_mac ]; then \
+	    final=$(HANDOFF_MAC_DIR)/final.def; \
+	    options="--tile-lef build/merino_slice/merino_slice.lef $(if $(REVISION_CHANGES),--changes $(REVISION_CHANGES))"; \
+	  else \
+	    final=build/merino_slice/final.def; \
+	    options=""; \
+	  fi; \
+	  scripts/spare_list.py $$level build/$$level/place.def $$final $(HANDOFF_DIR)/$$level.spares.csv \
+	    --placed-list build/$$level/reports/spares_placed.txt $$options > $(CHECKS_DIR)/spares/$$level.log 2>&1 || status=1; \
 	  $(call verdict,$(CHECKS_DIR)/spares/$$level.log,^spare list of $$level: ) || status=1; \
 	done; \
 	exit $$status

@@ -38,6 +38,7 @@ foreach file $inputs {
     fail "$file cannot be read"
   }
 }
+say "note  reads [join $inputs { and }]"
 
 # the block reads the kit's LEF and the tile's ahead of its db, as its layout stages do
 if {$level eq "merino_mac"} {
@@ -48,8 +49,46 @@ if {$level eq "merino_mac"} {
   }
   read_lef $::env(TILE_LEF)
 }
+
+# spares that a metal revision connects: the instance of every connect line
+set used {}
+set revision ""
+if {[info exists ::env(CHANGES)] && $::env(CHANGES) ne ""} {
+  set changes $::env(CHANGES)
+  if {[catch {open $changes} stream]} {
+    fail "$changes cannot be read"
+  }
+  set lengths {net 2 disconnect 3 connect 4}
+  set number 0
+  foreach line [split [read $stream] "\n"] {
+    incr number
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {![dict exists $lengths [lindex $words 0]] || [llength $words] != [dict get $lengths [lindex $words 0]]} {
+      fail "$changes, line $number is not understood: [string trim $line]"
+    }
+    if {[lindex $words 0] eq "connect" && [string match spare_* [lindex $words 1]]} {
+      lappend used [lindex $words 1]
+    }
+  }
+  close $stream
+  set used [lsort -unique $used]
+  if {[llength $used] == 0} {
+    fail "$changes connects no spare"
+  }
+  set revision [file tail [file dirname [file normalize $changes]]]
+  say "note  reads $changes: [llength $used] spares in use by $revision"
+}
+
 read_db $database
 set block [ord::get_db_block]
+foreach name $used {
+  if {[$block findInst $name] eq "NULL"} {
+    fail "$name of the change file is not in $database"
+  }
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc area {inst} {
@@ -154,6 +193,7 @@ proc centre {iterm} {
 # scan input of every flip-flop back to the flip-flop or port before it
 set flops {}
 set spares {}
+set used_flops {}
 set after {}
 set link_buffers {}
 foreach inst [$block getInsts] {
@@ -172,7 +212,11 @@ foreach inst [$block getInsts] {
     if {[$from getTypeName] eq "dbBTerm" || [is_flop [$from getInst]]} {
       fail "spare flip-flop [$inst getName] is on a scan chain: its SI is driven by [describe $from]"
     }
-    lappend spares $inst
+    if {[$inst getName] in $used} {
+      lappend used_flops $inst
+    } else {
+      lappend spares $inst
+    }
     continue
   }
   lappend flops $inst
@@ -286,6 +330,61 @@ foreach inst $spares {
   say [format "spare flip-flop %-24s on %-8s  SE, SI and D on %s" [$inst getName] $clock [join [lsort -unique $ties] {, }]]
 }
 say "spare flip-flops [llength $spares], excluded from the chains because their SE, SI and D are tied, so that hooking one up changes no chain"
+
+# Spare flip-flops that the revision uses are functional but stay off the
+# chains, since a metal fix can't stitch them. SE and SI must still be tied.
+foreach inst $used_flops {
+  set ties {}
+  foreach pin {SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    set from [expr {$net eq "NULL" ? "" : [driver $net]}]
+    if {$from eq "" || [$from getTypeName] eq "dbBTerm" || ![string match TIE* [[[$from getInst] getMaster] getName]]} {
+      fail "$pin of flip-flop [$inst getName], in use by $revision, is driven by [describe $from], not by a tie cell"
+    }
+    lappend ties [$net getName]
+  }
+  set net [[$inst findITerm D] getNet]
+  set from [expr {$net eq "NULL" ? "" : [driver $net]}]
+  if {$from eq "" || ([$from getTypeName] ne "dbBTerm" && [string match TIE* [[[$from getInst] getMaster] getName]])} {
+    fail "flip-flop [$inst getName] is connected by the change file, but its D is driven by [describe $from]"
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    fail "the clock of flip-flop [$inst getName], in use by $revision, reaches no port"
+  }
+  say [format "used flip-flop  %-24s on %-8s  D from %s, SE and SI on %s, functional and off the chains" \
+    [$inst getName] $clock [describe $from] [join [lsort -unique $ties] {, }]]
+}
+say [format "functional flip-flops %d, %d of them on chains" [llength $flops] $on_chains]
+
+# scan coverage that the revision's flip-flops cost, at this level and, with
+# the tile's report, over the block with its tiles
+proc coverage {what chained functional used} {
+  global revision
+  set after [expr {$functional + $used}]
+  say [format "scan coverage %s: %d of %d functional flip-flops on chains (%.3f%%) before %s, %d of %d (%.3f%%) after" \
+    $what $chained $functional [expr {100.0 * $chained / $functional}] $revision $chained $after [expr {100.0 * $chained / $after}]]
+}
+if {$revision ne ""} {
+  say [format "used flip-flops %d, functional flip-flops of %s excluded from the chains because a metal fix can't stitch them" [llength $used_flops] $revision]
+  coverage "of the $level level" $on_chains [llength $flops] [llength $used_flops]
+  if {[info exists ::env(TILE_REPORT)] && $::env(TILE_REPORT) ne ""} {
+    if {[catch {open $::env(TILE_REPORT)} stream]} {
+      fail "$::env(TILE_REPORT) cannot be read"
+    }
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^functional flip-flops (\d+), (\d+) of them on chains$} $text -> tile_flops tile_chained]} {
+      fail "$::env(TILE_REPORT) gives no count of functional flip-flops"
+    }
+    set tiles 0
+    foreach inst [$block getInsts] {
+      incr tiles [[$inst getMaster] isBlock]
+    }
+    say "note  reads $::env(TILE_REPORT): $tile_flops functional flip-flops in each of $tiles tiles, $tile_chained of them on chains"
+    coverage "over the block and its tiles" [expr {$on_chains + $tiles * $tile_chained}] [expr {[llength $flops] + $tiles * $tile_flops}] [llength $used_flops]
+  }
+}
 
 # links: leaf nets, buffers and the longest link
 set links 0
@@ -465,5 +564,6 @@ if {[info exists ::env(HOLD_BUFFER_LIMIT)] && $holds > $::env(HOLD_BUFFER_LIMIT)
   fail "$holds hold buffers, at most $::env(HOLD_BUFFER_LIMIT)"
 }
 
-say "scan report: [dict size $chains] chains, $links links, $crossings crossing leaf nets, [expr {$hold_on_links + $other_on_links}] buffers on links, $holds hold buffers, [llength $spares] spare flip-flops off the chains"
+set used_note [expr {$revision eq "" ? "" : ", [llength $used_flops] flip-flops in use by $revision off the chains"}]
+say "scan report: [dict size $chains] chains, $links links, $crossings crossing leaf nets, [expr {$hold_on_links + $other_on_links}] buffers on links, $holds hold buffers, [llength $spares] spare flip-flops off the chains$used_note"
 close $report

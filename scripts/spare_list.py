@@ -371,12 +371,24 @@ def clock_port(design, macros, net_name):
     return None
 
 
-def check_connections(design, macros, spares, domains):
-    """Every spare input on its island's tie nets, flip-flop clocks on their port, outputs open."""
+def check_connections(design, macros, spares, domains, used=frozenset()):
+    """Every spare input on its island's tie nets, flip-flop clocks on their port, outputs open.
+    A spare in use keeps its clock, and every input of it is on a net."""
     for name, (island, kind, master, *_) in sorted(spares.items()):
         one, zero = f"spare_{island}_one", f"spare_{island}_zero"
+        if name in used:
+            pins = macros[master][3]
+            untouched = {"OUTPUT": (None,), "INPUT": (one, zero)}
+            if kind not in ("tiehi", "tielo") and all(design.pin_nets.get((name, pin_name)) in untouched.get(direction, ())
+                                                      for pin_name, direction in pins.items() if not (kind == "dff" and pin_name == "CLK")):
+                fail(f"{design.path}: {name} is connected by the change file, but its inputs are still tied and its outputs open")
+            for pin_name, direction in pins.items():
+                if direction == "INPUT" and design.pin_nets.get((name, pin_name)) is None:
+                    fail(f"{design.path}: input {name}/{pin_name} of a spare in use is on no net")
         for pin_name, direction in macros[master][3].items():
             net_name = design.pin_nets.get((name, pin_name))
+            if name in used and not (kind == "dff" and pin_name == "CLK"):
+                continue
             if kind in ("tiehi", "tielo"):
                 wanted = one if kind == "tiehi" else zero
                 if net_name != wanted:
@@ -430,6 +442,23 @@ def farthest(cells, islands):
     return worst
 
 
+def read_changes(path):
+    """The spares that a change file connects: the instance of every connect line."""
+    used = set()
+    lengths = {"net": 2, "disconnect": 3, "connect": 4}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != lengths.get(words[0]):
+            fail(f"{path}, line {number} is not understood: {line.strip()}")
+        if words[0] == "connect" and words[1].startswith("spare_"):
+            used.add(words[1])
+    if not used:
+        fail(f"{path} connects no spare")
+    return used
+
+
 def read_placed_list(path, units):
     placed = {}
     for number, line in enumerate(read(path).splitlines(), 1):
@@ -453,10 +482,13 @@ def main():
     parser.add_argument("output", help="CSV to write")
     parser.add_argument("--placed-list", required=True, help="spares_placed.txt of the place stage")
     parser.add_argument("--tile-lef", help="the tile's abstract, for the block")
+    parser.add_argument("--changes", help="change file eco/NAME/changes of a metal revision; the spares that it connects are in use")
     args = parser.parse_args()
 
     if os.path.exists(args.output):
         os.remove(args.output)
+    inputs = [args.placed_def, args.placed_list, args.final_def] + [path for path in (args.tile_lef, args.changes) if path]
+    print(f"note  reads {' '.join(inputs)}")
     if args.level == "merino_mac" and not args.tile_lef:
         fail("the block needs the tile's LEF")
     flow_home = os.environ.get("FLOW_HOME")
@@ -501,9 +533,19 @@ def main():
             fail(f"spare {name} was a {before[2]} at {microns(before[4], placed.units)} {before[5]} when placed"
                  f" and is a {master} at {microns(location, final.units)} {orientation} after routing")
 
+    # spares in use by a metal revision, which the placed DEF still holds tied
+    used, revision = set(), None
+    if args.changes:
+        used = read_changes(args.changes)
+        revision = os.path.basename(os.path.dirname(os.path.abspath(args.changes)))
+        unknown = sorted(used - set(final_spares))
+        if unknown:
+            fail(f"{args.changes} connects {', '.join(unknown)}, which {args.final_def} holds as no spare")
+        print(f"note  {len(used)} spares in use by {revision}: {', '.join(sorted(used))}")
+
     domains = {}
     check_connections(placed, macros, placed_spares, domains)
-    check_connections(final, macros, final_spares, domains)
+    check_connections(final, macros, final_spares, domains, used)
 
     # islands against the plan
     plan = PLANS[args.level]
@@ -560,6 +602,8 @@ def main():
 
     status = 0
     summary = f"{len(final_spares)} spares in {len(islands)} islands, {area:.2f} um2"
+    if revision:
+        summary += f", {len(used)} in use by {revision}"
     if args.level == "merino_slice":
         full = {island: box for island, box in boxes.items() if {kind for kind, _ in islands[island]} == set(KINDS)}
         reach, cell, island = farthest(cells, full)
@@ -602,9 +646,11 @@ def main():
     with open(args.output, "w", newline="") as file:
         file.write("# written by scripts/spare_list.py\n")
         writer = csv.writer(file, lineterminator="\n")
-        writer.writerow(["instance", "cell", "island", "clock", "x_um", "y_um", "orientation"])
+        # a revision's list gains a column that names it beside each spare in use
+        writer.writerow(["instance", "cell", "island", "clock", "x_um", "y_um", "orientation"] + (["eco"] if revision else []))
         for name, (island, kind, master, _, (x, y), orientation) in rows:
-            writer.writerow([name, master, island, domains.get(name, "none"), f"{x / final.units:.3f}", f"{y / final.units:.3f}", orientation])
+            row = [name, master, island, domains.get(name, "none"), f"{x / final.units:.3f}", f"{y / final.units:.3f}", orientation]
+            writer.writerow(row + ([revision if name in used else ""] if revision else []))
     print(f"spare list of {args.level}: {summary}, passed")
 
 
