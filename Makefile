@@ -84,7 +84,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
 # what CI runs, each target counted as one check
-CHECKS := tools-present model-check check-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
+CHECKS := tools-present model-check check-design rev-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
 
 check:
 	scripts/run_checks.sh $(CHECKS)

@@ -12,7 +12,7 @@ REVISION_RUN ?= $(SIGNOFF_OUT)/merino_mac_eco_$(REVISION)
 REVISION_RUN_G1067 ?= $(REVISION_RUN)_g1067
 BASE_MAC_DIR := build/merino_mac
 
-.PHONY: rev-layout rev-source rev-signoff rev-signoff-g1067 rev-checks rev-floorplan handoff-lef mask-list
+.PHONY: rev-layout rev-source rev-signoff rev-signoff-g1067 rev-checks rev-floorplan handoff-lef mask-list rev-design
 
 # layout and sources of the revision, each by a make of its own with ECO
 # set. They are phony, so that only sign-off remakes them: a check that
@@ -24,6 +24,10 @@ rev-source:
 	$(MAKE) --no-print-directory eco-source ECO=$(REVISION)
 	$(MAKE) --no-print-directory eco-synth ECO=$(REVISION)
 
+# the patched design's bench on its patched RTL, as CI runs it
+rev-design: rev-source
+	$(SIGNOFF) run signoff/merino_mac_eco_$(REVISION)_g1067.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/check-rev
+
 # the tile's runs, whose reports the block's configurations name
 $(SIGNOFF_OUT)/merino_slice/report.json: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory slice-signoff
@@ -34,12 +38,18 @@ $(SIGNOFF_OUT)/merino_slice_g1067/report.json: $(SLICE_DIR)/final.gds $(SLICE_VI
 .PRECIOUS: $(SIGNOFF_OUT)/merino_slice/report.json $(SIGNOFF_OUT)/merino_slice_g1067/report.json
 
 # sign-off of the revision at each grade, each into its own folder
-REVISION_INPUTS := rev-layout rev-source $(REVISION_DIR)/final.gds $(REVISION_SOURCE)/synth.v $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
+# The revision's files come from the two recursive makes alone: at this
+# level ECO is unset, and the base's synthesis rule would match the
+# patched netlist's path.
+REVISION_INPUTS := rev-layout rev-source $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
+REVISION_FILES := $(REVISION_DIR)/final.def $(REVISION_DIR)/final.gds $(REVISION_SOURCE)/synth.v
 
 rev-signoff: $(REVISION_INPUTS) $(SIGNOFF_OUT)/merino_slice/report.json
+	@for file in $(REVISION_FILES); do test -s $$file || { echo "FAIL  $$file is missing"; exit 1; }; done
 	$(SIGNOFF) run signoff/merino_mac_eco_$(REVISION).toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/merino_mac_eco_$(REVISION)
 
 rev-signoff-g1067: $(REVISION_INPUTS) $(SIGNOFF_OUT)/merino_slice_g1067/report.json
+	@for file in $(REVISION_FILES); do test -s $$file || { echo "FAIL  $$file is missing"; exit 1; }; done
 	$(SIGNOFF) run signoff/merino_mac_eco_$(REVISION)_g1067.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/merino_mac_eco_$(REVISION)_g1067
 
 # the own checks on the revision: flat timing and the clock figures at

@@ -29,6 +29,36 @@ merino_mac_eco_mac_trial,setup_slack_ns,0.046669
 merino_mac_eco_mac_trial,synth_cells,1952
 merino_mac_eco_mac_trial,timed_endpoints,7826
 merino_mac_eco_mac_trial,wire_length_um,20566.8
+merino_mac_eco_status_enabled,bench_cycles,3487
+merino_mac_eco_status_enabled,bench_macs_per_cycle,160
+merino_mac_eco_status_enabled,cell_area_um2,583.856
+merino_mac_eco_status_enabled,core_area_um2,51037.9
+merino_mac_eco_status_enabled,die_area_um2,51037.9
+merino_mac_eco_status_enabled,excepted_endpoints,68
+merino_mac_eco_status_enabled,exceptions,10
+merino_mac_eco_status_enabled,hold_slack_ns,0.006264
+merino_mac_eco_status_enabled,max_delays_ns,1.111
+merino_mac_eco_status_enabled,period_ns,1.111
+merino_mac_eco_status_enabled,power_mw,63.9998
+merino_mac_eco_status_enabled,setup_slack_ns,0.220169
+merino_mac_eco_status_enabled,synth_cells,1995
+merino_mac_eco_status_enabled,timed_endpoints,7830
+merino_mac_eco_status_enabled,wire_length_um,20600.4
+merino_mac_eco_status_enabled_g1067,bench_cycles,3487
+merino_mac_eco_status_enabled_g1067,bench_macs_per_cycle,160
+merino_mac_eco_status_enabled_g1067,cell_area_um2,583.856
+merino_mac_eco_status_enabled_g1067,core_area_um2,51037.9
+merino_mac_eco_status_enabled_g1067,die_area_um2,51037.9
+merino_mac_eco_status_enabled_g1067,excepted_endpoints,68
+merino_mac_eco_status_enabled_g1067,exceptions,10
+merino_mac_eco_status_enabled_g1067,hold_slack_ns,0.006264
+merino_mac_eco_status_enabled_g1067,max_delays_ns,0.9375
+merino_mac_eco_status_enabled_g1067,period_ns,0.9375
+merino_mac_eco_status_enabled_g1067,power_mw,75.2977
+merino_mac_eco_status_enabled_g1067,setup_slack_ns,0.046669
+merino_mac_eco_status_enabled_g1067,synth_cells,1995
+merino_mac_eco_status_enabled_g1067,timed_endpoints,7830
+merino_mac_eco_status_enabled_g1067,wire_length_um,20600.4
 merino_mac_g1067,bench_cycles,3487
 merino_mac_g1067,bench_macs_per_cycle,160
 merino_mac_g1067,cell_area_um2,583.856
