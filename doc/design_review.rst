@@ -7,8 +7,10 @@ failing case, its severity, the fix now in the plan, and the test or run
 that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
 R14 and R15 came from a second reading of the plan after RTL freeze, and
 R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
-(release 1.2), and R20 to R24 from the review of the plan for spare cells
-and the metal-only ECO stage (release 1.3).
+(release 1.2), R20 to R24 from the review of the plan for spare cells
+and the metal-only ECO stage (release 1.3), and R25 to R29 from the
+reading of the plan for the metal revision ``status_enabled`` (release
+1.4).
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +274,51 @@ and the metal-only ECO stage (release 1.3).
        every other layer by that rule.
      - ``make eco-trial`` on the base of r40 and again on the release
        base (r41), both trials byte for byte
+   * - R25
+     - The bench already has twelve runs, the sign-off command's most, so
+       a run added for the new bits fails the design check in both
+       configurations of the metal revision.
+     - high
+     - The new checks go into the runs ``apb``, ``core_reset`` and
+       ``apb_reset``, and no run is added.
+     - ``--only design,bench`` on both configurations of the metal
+       revision (r42)
+   * - R26
+     - The locked bench fails every ``STATUS`` read with a bit above 1 set,
+       in every run, so it rejects ``REV`` on the metal revision.
+     - high
+     - The testbench patch replaces that check with an exact one (bits
+       31:8 and 3 clear, 7:4 equal to 1, bit 2 within its window). It is
+       the only existing check that changes, and the patched bench fails
+       on release 1.3's RTL.
+     - bench and gatesim of both configurations of the metal revision,
+       and the patched bench on release 1.3's RTL (r42)
+   * - R27
+     - The copy's register drives its inverse, and the synchroniser's two
+       inverting stages return that inverse, so ``ENABLED`` would read 1
+       through a core reset.
+     - high
+     - One spare inverter in front of the first stage restores the sense,
+       and the change file states the polarity of every tapped net.
+     - sign-off's equiv and rtl checks and the bench run ``core_reset``
+       on the metal revision's netlist (r42)
+   * - R28
+     - The project's own checks read the base's netlist, database and
+       DEF, so they would judge release 1.3's block, and the scan report
+       and the spare list reject used spares.
+     - high
+     - In ``make signoff`` the checks read the metal revision's files
+       from its sign-off runs and its build folder, each grade from its
+       own run, and accept as used exactly the spares that the change
+       file connects.
+     - the check logs of ``make signoff`` and a planted connection that
+       the change file does not list (r42)
+   * - R29
+     - A crossing entry for ``copy_enable`` in the shared table matches
+       nothing in the base configurations and fails their crossings
+       check.
+     - medium
+     - The entry stands in a file that only the two configurations of
+       the metal revision include.
+     - ``--only crossings`` on a base configuration and on both
+       configurations of the metal revision (r42)

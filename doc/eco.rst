@@ -4,12 +4,13 @@ Spare cells and metal-only ECOs
 A logic fix after tape-out is made in metal only, from the spare islands
 in the base layers of both levels (floorplan chapter, Spare cells). The
 fix is a change file that reconnects spare pins and existing nets. The
-ECO stage applies it to the level's routed release database, reroutes
-only the nets whose pins changed, within M1 to M3, and writes a layout of
-its own, which an ECO sign-off configuration judges against the base with
+ECO stage applies it to the level's routed release database, routes only
+the new connections, within M1 to M3, and writes a layout of its own,
+which an ECO sign-off configuration judges against the base with
 sign-off's ``[frozen]`` check. No cell is added, removed, resized or
-moved, so every mask from the cells up to V2 is the base's, and so are
-V3 to M9.
+moved, so every mask below M1 is the base's, and so are V3 to M9. A functional fix also changes the RTL and the testbench, as
+patches that the build applies to copies of release 1.3's sources
+(section A functional change).
 
 Making a fix
 ------------
@@ -42,26 +43,32 @@ Making a fix
    ``_one``) before it is connected, and every input that an edit
    touches must end on a net. ``eco/slice_trial/changes`` is an example.
 3. Run the stage: ``make eco ECO=NAME LEVEL=merino_slice`` (or
-   ``merino_mac``). It times the patched netlist at 937.5 ps in both
-   modes at SS and FF, with sign-off's parasitics of the base for every
-   net it leaves alone and the placement estimate for the changed ones,
-   and stops on any negative setup or hold slack. It then routes, checks
-   and writes ``build/eco/NAME/`` (DEF, database, netlist, GDS, and the
-   tile's views). ``reports/eco_layers.rpt`` there lists the nets and
-   layers that changed.
+   ``merino_mac``). It first compares the level's routed DEF with the
+   digest of release 1.3's (``flow/eco/base.sha256``, written by ``make
+   eco-base-digest``) and stops on a difference. It times the patched
+   netlist at 937.5 and 1111 ps in both modes at SS and FF, with
+   sign-off's parasitics of the base for every net it leaves alone and
+   the placement estimate for the changed ones, and stops on any negative
+   setup or hold slack, and on a hold under the level's margin (11 ps at
+   the block, 13 ps in the tile) between two registers that an edit joins
+   directly. It then routes, checks and writes ``build/eco/NAME/`` (DEF,
+   database, netlist, GDS, and the tile's views). ``reports/eco_layers.rpt``
+   there lists the nets and layers that changed, and
+   ``reports/eco_extensions.rpt`` each extended net.
 4. Copy a trial's configuration to ``signoff/LEVEL_eco_NAME.toml`` and
    point its ``[files]`` at ``build/eco/NAME``. The ``[frozen]`` table
    keeps base layers, pins, pin order, outline, ports and clock tree, and
    its ``layers`` list every layer above M3 (V3 to M9). A function-neutral
    change also keeps ``logic`` and is compared with the base's synthesis
-   netlist. A functional fix changes the RTL as well, and the stage has
-   no step for that yet: its RTL patch would stand in ``eco/NAME/``, be
-   applied by the build to a copy of the RTL, and ``files.synth`` would
-   name the netlist synthesized from that copy. Only function-neutral
-   changes have been run.
+   netlist. A functional fix drops ``logic``, and its configurations take
+   the patched design (section A functional change).
 5. Run ``make eco-signoff ECO=NAME LEVEL=... SIGNOFF_FLAGS=--record``
    once and commit ``runs/signoff.csv``; later runs compare with those
    figures. The fix is signed off on SIGNOFF PASS, ``frozen`` included.
+   The revision that a release carries (``REVISION`` in
+   ``flow/revision.mk``) is signed off by ``make rev-signoff`` and ``make
+   rev-signoff-g1067``, one configuration for each grade, each into its
+   own folder.
 
 The stage
 ---------
@@ -72,33 +79,143 @@ The stage
    * - step
      - what it does
      - fails on
-   * - edits and timing (``flow/eco/apply.tcl``)
+   * - base check (``make eco-base-check``)
+     - compares the level's routed DEF with release 1.3's digest
+     - any difference, or no digest for the level
+   * - edits (``flow/eco/apply.tcl``)
      - applies the change file to the routed database, lifting and
-       restoring the spares' dont_touch, and times it
+       restoring the spares' dont_touch
      - an unknown name, a pin already on a net, an open input, a net with
-       no driver or two, any negative slack
+       no driver or two
+   * - timing (``flow/eco/timing.tcl``), once for each period
+     - times the patched netlist at 937.5 and 1111 ps, both modes, SS and
+       FF, over every endpoint and through the changed nets
+     - any negative slack, and a hold under the level's margin between
+       two registers that an edit joins
    * - trim (``flow/eco/wiring.py trim``)
-     - cuts from a net that only lost pins the branches that served them
+     - cuts from a net that lost pins the branches within M1 to M3 that
+       served only them, back to a junction; wiring above M3 stays
      - a wire left on a lost pin, or the rest of the net in two pieces
    * - route (``flow/eco/route.tcl``)
      - in a session read from the DEF, makes every other net special with
-       its shapes as special wires and routes the changed nets on M2 and
-       M3, with pin access on M1
-     - any router violation
+       its shapes as special wires; first connects the new pins of each
+       existing net to its held wiring within M2 and M3, then routes the
+       new nets on M2 and M3, with pin access on M1
+     - any router violation in either pass
    * - splice and check (``flow/eco/wiring.py``)
-     - splices the new wiring into the patched DEF and compares it with
-       the base's
+     - splices the new wiring into the patched DEF, reports each
+       extension, and compares the result with the base
      - a cell added, removed, resized or moved (fill included), a held
-       net's wiring changed, a layer outside M1 to M3
+       wire moved, a new pin left unjoined, a layer outside M1 to M3
    * - finish (``flow/eco/finish.tcl``)
-     - reads the result back, restores dont_touch, runs the router's rule
-       check over the whole layout and writes the netlist
-     - any rule violation
+     - reads the result back, restores dont_touch and the base's pin
+       order, runs the router's rule check over the whole layout and
+       writes the database and netlist
+     - any rule violation, apart from dead ends on wiring above M3 that
+       the trim kept, which are listed
 
 The range is M1 to M3 at both levels. In the tile, M4 and M5 carry the
 edge pins and the clock tree. At the block level, M4 and M5 carry the
 block's own ports and the tiles' pins that its wires land on, M6 and M7
 the clock trunk, and M8 and M9 the grid.
+
+A functional change
+-------------------
+
+A functional fix changes the RTL and the testbench as well as the
+layout. Both changes are patches in ``eco/NAME/``, so that ``rtl/`` and
+``tb/`` stay the release's and its base rebuilds as it was released. The
+next all-layer revision folds the patches into ``rtl/`` and ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - used by
+   * - ``eco/NAME/rtl.patch``
+     - the RTL change, a unified diff against ``rtl/``
+     - ``make eco-source ECO=NAME``, which applies it with no fuzz to a
+       copy in ``build/eco_src/NAME/rtl``
+   * - ``eco/NAME/tb.patch``
+     - the testbench change, against ``tb/``
+     - the same, into ``build/eco_src/NAME/tb``
+   * - ``eco/NAME/design.json``
+     - the patched design: the copies' files, the rest as in
+       ``design.json``
+     - the ECO's sign-off configurations; generated by
+       ``scripts/eco_design.py``, and ``make eco-source`` fails if the
+       committed file differs from what it writes
+   * - ``eco/NAME/changes``
+     - the layout change
+     - ``make eco ECO=NAME LEVEL=...``
+
+``make eco-synth ECO=NAME`` synthesizes the patched copy into
+``build/eco_src/NAME/synth.v`` with the base's settings. That netlist is
+the ECO's ``files.synth``: sign-off's equiv compares the ECO's routed
+netlist with it, and rtl compares it with the patched RTL. No tool maps
+the change onto spares. The change file is written from the patched
+netlist's new logic, with the base's nets that carry each of its inputs,
+and its comments give every tapped net and the sense it carries (each
+register keeps its sense in synthesis and the flip-flops have only an
+inverted output, so a register's own output net carries its complement).
+
+A tapped net keeps its base wiring, and the new pin is routed within M1
+to M3 to the nearest wire or via of the net within that range. A net
+wired on M4 and above can thus gain a pin, as ``eco/extension_trial``
+shows. The sign-off configurations keep every item of ``[frozen]`` but
+``logic``, and a new crossing goes into a table that only the ECO's
+configurations include, since it matches nothing in the base's.
+
+``make signoff`` signs off the tile at both grades and the revision at
+both grades, and runs the project's own checks on the revision's files.
+The scan report and the spare list accept as used exactly the spares that
+the change file connects.
+
+Metal revision 1, ``status_enabled``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision adds ``STATUS.ENABLED`` and ``STATUS.REV`` (Interface
+chapter, APB registers) from seven spares of ``ctl0``, the control island
+beside the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs, and the base nets that carry them
+   * - ``spare_ctl0_inv0``
+     - the copy of ``CTRL.ENABLE`` in its own sense
+     - ``_00478_``, the copy register's output, the copy's complement
+   * - ``spare_ctl0_dff0``, ``dff1``
+     - synchronizer on ``apb_pclk``, side by side; their inverting
+       outputs return the copy's sense after the second
+     - the inverter, then the first stage; ``SE`` and ``SI`` stay on the
+       island's tie-low net
+   * - ``spare_ctl0_nor20``
+     - a ``STATUS`` read being answered
+     - ``_02064_`` (the complement of the read response's enable) and
+       ``_02074_`` (low for the ``STATUS`` address)
+   * - ``spare_ctl0_mux0`` (AO22)
+     - next state of ``prdata[2]``: the read and ``ENABLED``, or the
+       former next state
+     - the NOR2, the second stage, ``_02084_``, the tie-high net
+   * - ``spare_ctl0_aoi210``, ``inv1``
+     - next state of ``prdata[4]``: 1 on a ``STATUS`` read, else the
+       former next state
+     - the NOR2, the tie-high net, ``_02086_``
+
+The change routes 14 nets within M1 to M3: seven new ones, six existing
+ones extended from their base wiring (``_00478_``, ``_02064_``,
+``_02074_``, ``_02084_``, ``_02086_`` and ``spare_ctl0_one``) and the
+trimmed tie net ``spare_ctl0_zero``, in 26 s. The synchronizer's hold at
+FF is 21.2 ps by the stage's estimate and 20.9 ps in sign-off, against
+the block's margin of 11 ps. Both configurations,
+``merino_mac_eco_status_enabled`` at 1111 ps and
+``merino_mac_eco_status_enabled_g1067`` at 937.5 ps, pass their whole
+sign-off with ``[frozen]``, and the layers that differ from release 1.3's
+GDS are M1, M2, M3, V1 and V2 (r42).
 
 The trials
 ----------
@@ -132,6 +249,18 @@ net) and no cell, and only M1 to M3 and their vias. On the tile's path
 the detour and the two inverters cost 71 ps at SS in sign-off (266.7 to
 195.7 ps), against 200.6 ps by the stage's estimate before routing.
 
+With the extension and the new trim (r42), both trials still pass the
+stage, but their wiring differs from r40's: each trial net loses every
+load, so it is extended from its driver alone, which routes it as a whole
+again by another path. The DEFs signed off in r40 are therefore not what
+``make eco-trial`` builds now, and the trials were not signed off again.
+A third trial, ``extension_trial``, moves the load
+``u_ctrl.u_preload.wr_hop[2]`` of ``_02000_``, which reaches it on M4 and
+M5, behind ``spare_strip31_inv0`` and ``inv1``. The inverter's input
+joins the kept M4 and M5 branch on M3, 0.855 um from the pin, and the
+register's setup slack falls from 198.4 to 175.5 ps at 937.5 ps by the
+stage's estimate. It is run through the stage only.
+
 What an island can't do
 -----------------------
 
@@ -148,12 +277,14 @@ What an island can't do
   the control region and the channel, ``apb_pclk`` only in ``ctl0``. Its
   clock pin is a sink of the built tree, so hooking it up changes no
   clock wiring.
-- A net that gains a pin is rerouted whole, so its base wiring must lie
-  within M1 to M3; a net that reaches M4 or above can lose pins but not
-  gain one. The tile's trial net has a fan-out of two for that reason:
-  no net of the cascade adder with three or more loads and 80 ps of
-  setup slack at every endpoint is wired within M1 to M3 (the three that
-  have the slack reach M4).
+- A net that gains a pin keeps its wiring, and the new pin joins it
+  within M1 to M3, at the point that the router picks (within 0.04 um of
+  the nearest in r42). Where a pin that an ECO takes off a net was reached
+  over M4, that jumper stays on the net as a dead end, since no layer
+  above M3 may change: ``status_enabled`` leaves two on
+  ``spare_ctl0_zero``, where the island's tie net reached the D pins of
+  ``dff0`` and ``dff1``. The finish step lists them and counts every
+  other violation.
 - The trim handles default-width wires only, and fails on others.
 - The ECO's database is read back from its DEF and keeps dont_touch, but
   nothing else that the base's database holds beyond the DEF. The tile's

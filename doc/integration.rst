@@ -485,12 +485,59 @@ line is a comment that names the generator.
      - placement origin in the level's coordinates, as in its DEF
    * - ``orientation``
      - DEF orientation
+   * - ``eco``
+     - in a metal revision's list only: the revision that uses the spare
+       (``status_enabled``), or empty for a spare still free
+
+Metal revisions
+---------------
+
+A metal revision changes M1 to M3 and V1 and V2 of the released block
+and nothing else: its outline, abstract, pins, cells, clock trees and
+every mask from V3 up are release 1.3's. A fabric that reserved the
+block for release 1.3 takes a revision without change, so its LEF
+(byte for byte release 1.3's), pin table and power feed hold as they
+are. The netlist, DEF, GDS, SDC and Liberty models of the revision
+replace the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS.REV``
+     - layout
+     - what it adds
+   * - 0
+     - release 1.3 (commit ``892b753``)
+     -
+   * - 1
+     - metal revision ``status_enabled`` (release 1.4)
+     - ``STATUS.ENABLED``
+
+Software reads ``STATUS`` (0x004) and takes ``REV`` from bits 7:4 before
+it uses any later field. On a block that reads ``REV`` = 0, bit 2 reads 0
+and means nothing. On ``REV`` = 1, ``STATUS.ENABLED`` is the core's own
+copy of ``CTRL.ENABLE`` as the slices apply it, so after a ``CTRL``
+write software polls it until it equals the written value, instead of
+waiting out the handshake's worst case. The Interface chapter gives the
+bound, which at both speed grades is a read that starts at the eighth
+``apb_pclk`` edge after the write completes. While ``STATUS.CORE_RESET``
+reads 1, ``ENABLED`` reads 0, whatever ``CTRL.ENABLE`` holds; once the
+core leaves reset, the handshake restores the copy and ``ENABLED``
+follows. The blocks of one column should be of one revision, so that a
+single driver serves all eight.
 
 Hand-off set
 ------------
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-routed databases of the block and the tile, after routing and fill.
+routed databases of the block and the tile, after routing and fill. In
+``make signoff`` of release 1.4 the block's files come from the metal
+revision's layout (``build/eco/status_enabled``), and the set gains the
+revision's routed DEF (``merino_mac.def``) and the list of masks that
+differ from release 1.3 (``merino_mac.masks.txt``, from ``make
+mask-list``). The abstract is held byte for byte to release 1.3's by
+``make handoff-lef``, against the digest in
+``flow/merino_mac_release_1_3.lef.sha256``.
 
 .. list-table::
    :header-rows: 1
