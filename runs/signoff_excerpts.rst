@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r39 (the four configurations with --record, on the spare-equipped layouts).
+Written by scripts/signoff_summary.py from the report.json of each whole run of r43 (the release run of release 1.4: the tile at both grades and the metal revision status_enabled at both grades).
 
 merino_slice
 ------------
@@ -28,7 +28,7 @@ Verdict: PASS.
      - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 191 of 191 covered
    * - mutants
      - pass
-     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice/mutants/mutants.csv
+     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/merino_slice/mutants/mutants.csv
    * - gatesim
      - pass
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
@@ -114,8 +114,8 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 14 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
 merino_slice_g1067
 ------------------
@@ -142,7 +142,7 @@ Verdict: PASS.
      - pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason; lines: 100 % (at least 90), 191 of 191 covered
    * - mutants
      - pass
-     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice_g1067/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/merino/build13/signoff/merino_slice_g1067/mutants/mutants
+     - all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see build/signoff/merino_slice_g1067/mutants/mutants.csv; control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/merino_slice_g1067/mutants/mutants.csv
    * - gatesim
      - pass
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
@@ -228,11 +228,11 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 14 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
-merino_mac
-----------
+merino_mac_eco_status_enabled
+-----------------------------
 
 Verdict: PASS.
 
@@ -262,7 +262,7 @@ Verdict: PASS.
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
    * - size
      - pass
-     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1949 cells (at most 6000), buffers and ties aside; 4000 planned
+     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1992 cells (at most 6000), buffers and ties aside; 4000 planned
    * - equiv
      - pass
      - ports: the same port bits as the synthesised netlist; outputs: 106 of 106 outputs proved equal to the synthesised netlist
@@ -276,8 +276,8 @@ Verdict: PASS.
      - pass
      - clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC; unlisted/func: 0 crossings with no [[crossing]] entry
    * - frozen
-     - n/a
-     - the configuration freezes nothing
+     - pass
+     - base_layers: 0 changes; pins: 0 changes
    * - placement
      - pass
      - placed: 0 instances are not placed; inside: 0 cells lie outside the die
@@ -289,13 +289,13 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7785 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7792 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 18748 pins; total: 64 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18755 pins; total: 64 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
      - drop/VDD: 0.77986 % (at most 1.2), 5.46 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.87729 % (at most 1.2), 6.14 mV at g_slice[14].u_slice (35.612, 659.88)
@@ -310,13 +310,13 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
      - setup/func/SS: 0.22017 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.31422 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012845 ns (at most 0.05555), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
+     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012842 ns (at most 0.05555), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
    * - electrical
      - pass
      - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
@@ -342,11 +342,11 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
-merino_mac_g1067
-----------------
+merino_mac_eco_status_enabled_g1067
+-----------------------------------
 
 Verdict: PASS.
 
@@ -376,7 +376,7 @@ Verdict: PASS.
      - synth/test=formats: passes from seed1, seed2, seed3, ones; synth/test=special: passes from seed1, seed2, seed3, ones
    * - size
      - pass
-     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1949 cells (at most 6000), buffers and ties aside; 4000 planned
+     - mapped: 0 cell types with no Liberty and no [[macro]] entry; cells: 1992 cells (at most 6000), buffers and ties aside; 4000 planned
    * - equiv
      - pass
      - ports: the same port bits as the synthesised netlist; outputs: 106 of 106 outputs proved equal to the synthesised netlist
@@ -390,8 +390,8 @@ Verdict: PASS.
      - pass
      - clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC; unlisted/func: 0 crossings with no [[crossing]] entry
    * - frozen
-     - n/a
-     - the configuration freezes nothing
+     - pass
+     - base_layers: 0 changes; pins: 0 changes
    * - placement
      - pass
      - placed: 0 instances are not placed; inside: 0 cells lie outside the die
@@ -403,13 +403,13 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7785 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7792 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 18748 pins; total: 75.3 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18755 pins; total: 75.3 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
    * - ir
      - pass
      - drop/VDD: 0.91729 % (at most 1.2), 6.42 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 1.0319 % (at most 1.2), 7.22 mV at g_slice[14].u_slice (35.612, 659.88)
@@ -424,13 +424,13 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7725 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
      - setup/func/SS: 0.046669 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.14072 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012845 ns (at most 0.046875), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
+     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012842 ns (at most 0.046875), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
    * - electrical
      - pass
      - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
@@ -456,5 +456,5 @@ Verdict: PASS.
      - n/a
      - no [[fault]] is listed for this run
    * - record
-     - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - pass
+     - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
