@@ -150,7 +150,10 @@ $(ECO_DIR)/merino_slice_typical.lib $(ECO_DIR)/merino_slice_fast.lib: $(ECO_DIR)
 
 eco: eco-arguments $(ECO_DIR)/final.gds $(ECO_VIEWS_$(LEVEL))
 
-eco-signoff: eco
+# the block's configurations name the tile's release run at their grade
+ECO_SIGNOFF_NEEDS_merino_mac := build/signoff/merino_slice_g1067/report.json
+
+eco-signoff: eco $(ECO_SIGNOFF_NEEDS_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL)_eco_$(ECO).toml $(SIGNOFF_FLAGS) -j 4 --out build/signoff/eco_$(ECO)
 
 # the trials again from the change files, after the bases
