@@ -252,14 +252,21 @@ the detour and the two inverters cost 71 ps at SS in sign-off (266.7 to
 With the extension and the new trim (r42), both trials still pass the
 stage, but their wiring differs from r40's: each trial net loses every
 load, so it is extended from its driver alone, which routes it as a whole
-again by another path. The DEFs signed off in r40 are therefore not what
-``make eco-trial`` builds now, and the trials were not signed off again.
-A third trial, ``extension_trial``, moves the load
+again by another path. A third trial, ``extension_trial``, moves the load
 ``u_ctrl.u_preload.wr_hop[2]`` of ``_02000_``, which reaches it on M4 and
 M5, behind ``spare_strip31_inv0`` and ``inv1``. The inverter's input
 joins the kept M4 and M5 branch on M3, 0.855 um from the pin, and the
 register's setup slack falls from 198.4 to 175.5 ps at 937.5 ps by the
-stage's estimate. It is run through the stage only.
+stage's estimate (177.1 ps on sign-off's extraction).
+
+All three were signed off on the stage as it now routes them (r44):
+SIGNOFF PASS for each, ``frozen`` with no change on any of its 20 items,
+no cell added, removed, moved or resized, and 4 nets rerouted in each.
+The tile trial's detour and inverters now cost 66 ps on its worse path
+(266.7 to 200.8 ps). Each configuration,
+``signoff/LEVEL_eco_NAME.toml``, runs by ``make eco-signoff ECO=NAME
+LEVEL=...`` once the base is built; for a block trial that target makes
+the tile's run at 937.5 ps first, which the configuration names.
 
 What an island can't do
 -----------------------
@@ -272,7 +279,8 @@ What an island can't do
   flip-flop with a reset. Wider functions are built from NAND2, NOR2,
   AOI21, OAI21, AO22 and XOR2.
 - The drives are x1 and x2. A spare can't drive a long wire or a large
-  fan-out at 937.5 ps; the tile trial's 15 um detour cost 71 ps.
+  fan-out at 937.5 ps; the tile trial's 15 um detour cost 66 to 71 ps
+  (r44, r40).
 - A spare flip-flop stays on its domain's clock: ``clk`` in the tiles,
   the control region and the channel, ``apb_pclk`` only in ``ctl0``. Its
   clock pin is a sink of the built tree, so hooking it up changes no

@@ -14,6 +14,21 @@ merino_mac,setup_slack_ns,0.220169
 merino_mac,synth_cells,1952
 merino_mac,timed_endpoints,7826
 merino_mac,wire_length_um,20545.4
+merino_mac_eco_extension_trial,bench_cycles,3487
+merino_mac_eco_extension_trial,bench_macs_per_cycle,160
+merino_mac_eco_extension_trial,cell_area_um2,583.856
+merino_mac_eco_extension_trial,core_area_um2,51037.9
+merino_mac_eco_extension_trial,die_area_um2,51037.9
+merino_mac_eco_extension_trial,excepted_endpoints,64
+merino_mac_eco_extension_trial,exceptions,10
+merino_mac_eco_extension_trial,hold_slack_ns,0.006264
+merino_mac_eco_extension_trial,max_delays_ns,0.9375
+merino_mac_eco_extension_trial,period_ns,0.9375
+merino_mac_eco_extension_trial,power_mw,75.2977
+merino_mac_eco_extension_trial,setup_slack_ns,0.046667
+merino_mac_eco_extension_trial,synth_cells,1952
+merino_mac_eco_extension_trial,timed_endpoints,7826
+merino_mac_eco_extension_trial,wire_length_um,20546.6
 merino_mac_eco_mac_trial,bench_cycles,3487
 merino_mac_eco_mac_trial,bench_macs_per_cycle,160
 merino_mac_eco_mac_trial,cell_area_um2,583.856
@@ -28,7 +43,7 @@ merino_mac_eco_mac_trial,power_mw,75.2985
 merino_mac_eco_mac_trial,setup_slack_ns,0.046669
 merino_mac_eco_mac_trial,synth_cells,1952
 merino_mac_eco_mac_trial,timed_endpoints,7826
-merino_mac_eco_mac_trial,wire_length_um,20566.8
+merino_mac_eco_mac_trial,wire_length_um,20566.9
 merino_mac_eco_status_enabled,bench_cycles,3487
 merino_mac_eco_status_enabled,bench_macs_per_cycle,160
 merino_mac_eco_status_enabled,cell_area_um2,583.856
@@ -97,11 +112,11 @@ merino_slice_eco_slice_trial,excepted_endpoints,0
 merino_slice_eco_slice_trial,exceptions,2
 merino_slice_eco_slice_trial,hold_slack_ns,0.011958
 merino_slice_eco_slice_trial,period_ns,0.9375
-merino_slice_eco_slice_trial,power_mw,4.5398
-merino_slice_eco_slice_trial,setup_slack_ns,0.02358
+merino_slice_eco_slice_trial,power_mw,4.53977
+merino_slice_eco_slice_trial,setup_slack_ns,0.023546
 merino_slice_eco_slice_trial,synth_cells,10862
 merino_slice_eco_slice_trial,timed_endpoints,9072
-merino_slice_eco_slice_trial,wire_length_um,52732.4
+merino_slice_eco_slice_trial,wire_length_um,52731.8
 merino_slice_g1067,bench_cycles,3487
 merino_slice_g1067,bench_macs_per_cycle,160
 merino_slice_g1067,cell_area_um2,1895.57
