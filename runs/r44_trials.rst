@@ -121,10 +121,59 @@ power 4.5398 to 4.53977 mW and wire length 52,732.4 to 52,731.8 um, the
 block trial's wire length 20,566.8 to 20,566.9 um, and the extension
 trial's rows, which are new. No row of a release configuration changed.
 
+Where sign-off's DRC ran
+------------------------
+
+Sign-off's DRC runs its deck on a drawn sample of 10 um windows: 35 in
+the tile, 105 of the die's 525 in the block. The windows that each run
+drew were read from the GDS clips in its ``drc`` folder (the extent of
+their V1 shapes, by a KLayout script outside the project), and the
+changed wiring from the difference between each trial's DEF and the
+base's, net by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - changed wiring, um
+     - windows drawn over it
+   * - ``merino_slice_eco_slice_trial``
+     - x 56.5 to 65.0, y 22.8 to 30.7
+     - ``window2`` and ``window7``, which cover it
+   * - ``merino_mac_eco_mac_trial``
+     - x 5.6 to 12.1, y 728.9 to 735.7
+     - ``window2``, ``4``, ``5`` and ``7``, which cover it
+   * - ``merino_mac_eco_extension_trial``
+     - x 1.0 to 1.5, y 716.5 to 717.0
+     - ``window8``, which covers it
+   * - ``merino_mac_eco_status_enabled``, the revision, in the run of
+       ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+       ``6624e17``
+     - x 1.6 to 8.2, y 729.0 to 736.1
+     - ``window4`` and ``window7``, which cover it
+
+The three block runs drew the same 105 windows, the first eleven of them
+around the control region's west end, so r42's open question, which of
+the windows hold the revision's wiring, has this answer. The rest of each
+die is checked only in the drawn sample.
+
+The release run after the change
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of
+``6624e17``, the trials' commit with the changed ``flow/eco.mk``, with an
+empty ``HOME`` and an empty build folder, in 118.7 minutes on eight
+cores, while ``.ci/run`` ran on another clean clone of the same commit
+for its first 22.2 minutes (11 of 11 checks passed) and the window
+clips above were read. All four whole runs ended on SIGNOFF PASS (28, 28,
+31 and 31 checks) with r43's figures: the tile +163.3 / +12.0 ps at 1111
+ps and +22.9 / +12.0 ps at 937.5 ps, the revision +220.2 / +6.3 ps and
+64.00 mW at 1111 ps and +46.7 / +6.3 ps and 75.30 mW at 937.5 ps. All 22
+checks passed, and the revision's DEF is r42's byte for byte
+(``b75ea08b...``).
+
 Not done
 --------
 
-- Sign-off's DRC drew 105 of the die's 525 windows in each block run;
-  whether they cover the trials' wiring was not looked up.
 - The trials stay outside ``make signoff`` (``make eco-trial`` builds
   them; ``make eco-signoff`` signs one off).
