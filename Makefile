@@ -33,9 +33,6 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 -include scripts/checks.mk
 -include tb/bench.mk
 
-# the metal revision that the release signs off, with its checks
--include flow/revision.mk
-
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
 
@@ -84,7 +81,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
 # what CI runs, each target counted as one check
-CHECKS := tools-present model-check check-design rev-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
+CHECKS := tools-present model-check check-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
 
 check:
 	scripts/run_checks.sh $(CHECKS)
@@ -93,14 +90,18 @@ check-design:
 	signoff run signoff/merino_mac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
-# the whole sign-off: the tile at both grades, the base block with the metal
-# revision applied and signed off at both grades, then the project's own
-# checks, the hand-off set, its model check and the two-block stack, all on
-# the revision. The base block's own runs are release 1.3's (mac-signoff,
-# mac-signoff-g1067).
+# the whole sign-off: each grade's tile run before its block's, then the
+# project's own checks on the final files, the hand-off set with its abstract
+# against release 1.3's, the model check and the two-block stack. The checks
+# at 937.5 ps read the faster grade's runs, those at 1111 ps the 900 MHz runs.
+SIGNOFF_RUNS := MAC_RUN=build/signoff/merino_mac_g1067 SLICE_RUN=build/signoff/merino_slice_g1067 \
+  MAC_RUN_900=build/signoff/merino_mac SLICE_RUN_900=build/signoff/merino_slice
+
 .PHONY: signoff
 signoff:
-	env $(REVISION_VARIABLES) scripts/run_checks.sh slice-signoff slice-signoff-g1067 rev-signoff rev-signoff-g1067 $(REVISION_CHECKS)
+	env REQUIRE_FINAL=1 $(SIGNOFF_RUNS) scripts/run_checks.sh slice-signoff mac-signoff slice-signoff-g1067 mac-signoff-g1067 \
+	  flat-timing flat-timing-900 clock-insertion scan-shift scan-report spare-list slvt-share fourstate check-floorplan \
+	  handoff handoff-lef check-handoff-paths check-models stack-timing stack-timing-900 stack-seam clock-insertion-ff
 
 # the block's feed points against the pattern that the integration notes give
 .PHONY: check-power-feed

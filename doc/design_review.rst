@@ -8,9 +8,10 @@ that covers it. Bench runs are the ``+test=`` runs of ``tb/merino_mac_tb.sv``.
 R14 and R15 came from a second reading of the plan after RTL freeze, and
 R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
 (release 1.2), R20 to R24 from the review of the plan for spare cells
-and the metal-only ECO stage (release 1.3), and R25 to R29 from the
+and the metal-only ECO stage (release 1.3), R25 to R29 from the
 reading of the plan for the metal revision ``status_enabled`` (release
-1.4).
+1.4), and R33 and R34 from the fold of that revision into the base of
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +323,21 @@ reading of the plan for the metal revision ``status_enabled`` (release
        the metal revision include.
      - ``--only crossings`` on a base configuration and on both
        configurations of the metal revision (r42)
+   * - R33
+     - ``make check`` applied the metal revision's patches with
+       ``--forward``, which fails on sources that already hold them, so
+       any commit that folds only the patches into ``rtl/`` and ``tb/``
+       fails CI.
+     - high
+     - The first commit of the fold carries all of it: the patched
+       sources, the crossing in the shared table, and the revision's
+       files, targets and checks removed.
+     - CI (``make check``) on that commit
+   * - R34
+     - The hand-off set held the routed DEF only for a metal revision, but
+       the spare lists give places in the DEF's coordinates and every
+       metal revision starts from the base's DEF, so a base's set lacked
+       the file that both need.
+     - medium
+     - Every hand-off set holds ``merino_mac.def``, the base's included.
+     - the hand-off list of the release run

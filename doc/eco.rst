@@ -8,9 +8,10 @@ ECO stage applies it to the level's routed release database, routes only
 the new connections, within M1 to M3, and writes a layout of its own,
 which an ECO sign-off configuration judges against the base with
 sign-off's ``[frozen]`` check. No cell is added, removed, resized or
-moved, so every mask below M1 is the base's, and so are V3 to M9. A functional fix also changes the RTL and the testbench, as
-patches that the build applies to copies of release 1.3's sources
-(section A functional change).
+moved, so every mask below M1 is the base's, and so are V3 to M9. A
+functional fix also changes the RTL and the testbench, as patches that
+the build applies to copies of the base's sources (section A functional
+change).
 
 Making a fix
 ------------
@@ -44,7 +45,7 @@ Making a fix
    touches must end on a net. ``eco/slice_trial/changes`` is an example.
 3. Run the stage: ``make eco ECO=NAME LEVEL=merino_slice`` (or
    ``merino_mac``). It first compares the level's routed DEF with the
-   digest of release 1.3's (``flow/eco/base.sha256``, written by ``make
+   digest of the base's (``flow/eco/base.sha256``, written by ``make
    eco-base-digest``) and stops on a difference. It times the patched
    netlist at 937.5 and 1111 ps in both modes at SS and FF, with
    sign-off's parasitics of the base for every net it leaves alone and
@@ -65,10 +66,8 @@ Making a fix
 5. Run ``make eco-signoff ECO=NAME LEVEL=... SIGNOFF_FLAGS=--record``
    once and commit ``runs/signoff.csv``; later runs compare with those
    figures. The fix is signed off on SIGNOFF PASS, ``frozen`` included.
-   The revision that a release carries (``REVISION`` in
-   ``flow/revision.mk``) is signed off by ``make rev-signoff`` and ``make
-   rev-signoff-g1067``, one configuration for each grade, each into its
-   own folder.
+   A revision that a release carries has one configuration for each
+   grade, each run into its own folder.
 
 The stage
 ---------
@@ -80,7 +79,7 @@ The stage
      - what it does
      - fails on
    * - base check (``make eco-base-check``)
-     - compares the level's routed DEF with release 1.3's digest
+     - compares the level's routed DEF with the base's digest
      - any difference, or no digest for the level
    * - edits (``flow/eco/apply.tcl``)
      - applies the change file to the routed database, lifting and
@@ -125,7 +124,8 @@ A functional change
 A functional fix changes the RTL and the testbench as well as the
 layout. Both changes are patches in ``eco/NAME/``, so that ``rtl/`` and
 ``tb/`` stay the release's and its base rebuilds as it was released. The
-next all-layer revision folds the patches into ``rtl/`` and ``tb/``.
+next all-layer revision folds the patches into ``rtl/`` and ``tb/``
+(section Folding a metal revision into the next base).
 
 .. list-table::
    :header-rows: 1
@@ -167,17 +167,24 @@ shows. The sign-off configurations keep every item of ``[frozen]`` but
 ``logic``, and a new crossing goes into a table that only the ECO's
 configurations include, since it matches nothing in the base's.
 
-``make signoff`` signs off the tile at both grades and the revision at
-both grades, and runs the project's own checks on the revision's files.
-The scan report and the spare list accept as used exactly the spares that
-the change file connects.
+A release that carries a metal revision signs off the revision's two
+configurations in place of the base block's, and runs the project's own
+checks on the revision's files. The checks take the revision's build
+folder as ``HANDOFF_MAC_DIR``, its change file as ``METAL_CHANGES`` and
+its sign-off runs as ``MAC_RUN`` and ``MAC_RUN_900``. The scan report and
+the spare list then accept as used exactly the spares that the change
+file connects. ``make mask-list ECO=NAME LEVEL=...`` lists the layers in
+which the ECO's GDS differs from the base's, into
+``build/eco/NAME/masks.txt``, and fails on any layer outside M1 to M3 and
+V1 and V2.
 
 Metal revision 1, ``status_enabled``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision adds ``STATUS.ENABLED`` and ``STATUS.REV`` (Interface
-chapter, APB registers) from seven spares of ``ctl0``, the control island
-beside the register file.
+Release 1.4 was metal revision 1 of release 1.3's base. It added
+``STATUS.ENABLED`` and ``STATUS.REV`` (Interface chapter, ENABLED and
+REV) from seven spares of ``ctl0``, the control island beside the
+register file.
 
 .. list-table::
    :header-rows: 1
@@ -206,64 +213,109 @@ beside the register file.
        former next state
      - the NOR2, the tie-high net, ``_02086_``
 
-The change routes 14 nets within M1 to M3: seven new ones, six existing
+The change routed 14 nets within M1 to M3: seven new ones, six existing
 ones extended from their base wiring (``_00478_``, ``_02064_``,
 ``_02074_``, ``_02084_``, ``_02086_`` and ``spare_ctl0_one``) and the
 trimmed tie net ``spare_ctl0_zero``, in 26 s. The synchronizer's hold at
-FF is 21.2 ps by the stage's estimate and 20.9 ps in sign-off, against
+FF was 21.2 ps by the stage's estimate and 20.9 ps in sign-off, against
 the block's margin of 11 ps. Both configurations,
 ``merino_mac_eco_status_enabled`` at 1111 ps and
-``merino_mac_eco_status_enabled_g1067`` at 937.5 ps, pass their whole
-sign-off with ``[frozen]``, and the layers that differ from release 1.3's
-GDS are M1, M2, M3, V1 and V2 (r42).
+``merino_mac_eco_status_enabled_g1067`` at 937.5 ps, passed their whole
+sign-off with ``[frozen]``, and the layers that differed from release
+1.3's GDS were M1, M2, M3, V1 and V2 (r42). The change file, the patches
+and both configurations stand in release 1.4's commit ``2e96cd5``.
+Release 2.0 folds the revision into its base.
+
+Folding a metal revision into the next base
+-------------------------------------------
+
+An all-layer revision takes every metal revision of the last base into
+its sources, and the ECO stage then starts from the new base. For
+``status_enabled`` in release 2.0 the fold was one commit, since CI
+applied the revision's patches with ``--forward``, which fails on sources
+that already hold them.
+
+#. ``rtl.patch`` was applied to ``rtl/`` and ``tb.patch`` to the locked
+   testbench in ``tb/``. The bench's runs, its model and its cases did
+   not change.
+#. The crossing entry of ``copy_enable`` moved into the block's shared
+   table, which both grades' base configurations include, since the base
+   now holds the synchronizer.
+#. The spares are whole again. Synthesis builds ``ENABLED`` and ``REV``
+   from ordinary cells and the synchronizer from two RTL flip-flops of
+   the register file, which scan stitching puts on chain 65 with the
+   other synchronizers on ``apb_pclk``. The scan report and the spare
+   list of the base run are given no change file and mark no spare as
+   used. In the fold's build from an empty folder the scan report
+   counted 35,438 of 35,438 functional flip-flops on chains.
+#. ``eco/status_enabled/``, its configurations, its make targets and its
+   checks in CI left the project. ``make signoff`` signs off the base
+   block at both grades again, and ``make mask-list`` stays as an ECO
+   target.
+#. The stage's base digest (``make eco-base-digest``) was written again
+   on the new base, since the stage starts only from it. It is written
+   again whenever the base's layout changes before the release.
+#. The trials' nets were chosen again, because synthesis numbers the
+   block's nets anew.
+
+The folded base keeps the abstract's size, pins and supplies of release
+1.3 (``make handoff-lef`` passed on it in the same build, while its
+obstructions differ), so a fabric that reserved the block for release 1.3
+or 1.4 takes it without change.
 
 The trials
 ----------
 
-Both levels were qualified with a function-neutral change in the shape
-of a real fix: two spare inverters of one island put in series in front
-of the loads of a functional net (r40).
+Both levels are qualified with a function-neutral change in the shape of
+a real fix: two spare inverters of one island put in series in front of
+loads of a functional net. On the folded base of release 2.0 the trials
+are these.
 
 .. list-table::
    :header-rows: 1
 
    * - trial
      - change
-     - base slack at its endpoints, 937.5 ps
+     - worst setup slack through the changed nets, SS, 937.5 ps, by the
+       stage's estimate
      - stage time
    * - ``slice_trial``
      - both loads of ``_03538_`` (C2 of the cascade adder, towards
        ``c2_sum[1]`` and ``[2]``) behind ``spare_r1c3_inv0`` and ``inv1``,
        about 15 um away
-     - 212.9 ps and more
-     - 20 s, 45 s with the GDS and views
+     - 200.5 ps
+     - 34 s
    * - ``mac_trial``
-     - the four entry registers of the accumulator's bit 13 (loads of
-       ``_02940_``) behind ``spare_ctl0_inv0`` and ``inv1``, about 12 um
+     - the four entry registers of the accumulator's bit 23 (loads of
+       ``_02995_``) behind ``spare_ctl0_inv0`` and ``inv1``, about 11 um
        away
-     - 575 ps
-     - 12 s, 27 s with the GDS
+     - 567.1 ps
+     - 23 s
+   * - ``extension_trial``
+     - the load ``u_ctrl.u_accumulator.u_add.c1_difference[0]`` of
+       ``_01753_``, which reaches it over an M4 jumper, behind
+       ``spare_ctl2_inv0`` and ``inv1``
+     - 369.3 ps
+     - 25 s
 
-Each changed four nets (the net, the two new ones and the island's tie
-net) and no cell, and only M1 to M3 and their vias. On the tile's path
-the detour and the two inverters cost 71 ps at SS in sign-off (266.7 to
-195.7 ps), against 200.6 ps by the stage's estimate before routing.
+The figures come from the fold's run of ``make eco-trial`` on that base,
+in the same build. Each trial changed four nets and no cell, and
+the layers that differ from the base's GDS are M1, M2, M3, V1 and V2
+(``make mask-list``). The inverter's input of ``extension_trial`` joins
+the kept M4 jumper's via stack on M3, 2.236 um from the new pin. The tile
+is release 1.3's, so its trial keeps its net and its wiring figures of
+r44. The block's nets were chosen again. Bit 13's net (``_02985_`` on the
+folded base) now reaches its loads over an M4 jumper, and with every load
+moved the stage stopped at the splice (section What an island can't do),
+so ``mac_trial`` moved to bit 23, whose net lies within M1 to M3. The
+trials have not been signed off on the folded base.
 
-With the extension and the new trim (r42), both trials still pass the
-stage, but their wiring differs from r40's: each trial net loses every
-load, so it is extended from its driver alone, which routes it as a whole
-again by another path. A third trial, ``extension_trial``, moves the load
-``u_ctrl.u_preload.wr_hop[2]`` of ``_02000_``, which reaches it on M4 and
-M5, behind ``spare_strip31_inv0`` and ``inv1``. The inverter's input
-joins the kept M4 and M5 branch on M3, 0.855 um from the pin, and the
-register's setup slack falls from 198.4 to 175.5 ps at 937.5 ps by the
-stage's estimate (177.1 ps on sign-off's extraction).
-
-All three were signed off on the stage as it now routes them (r44):
-SIGNOFF PASS for each, ``frozen`` with no change on any of its 20 items,
-no cell added, removed, moved or resized, and 4 nets rerouted in each.
-The tile trial's detour and inverters now cost 66 ps on its worse path
-(266.7 to 200.8 ps). Each configuration,
+On release 1.3's base the first two trials were qualified in r40 on the
+accumulator's bit 13 and on the same tile net, and all three were signed
+off in r44: SIGNOFF PASS for each, ``frozen`` with no change on any of
+its 20 items, no cell added, removed, moved or resized, and 4 nets
+rerouted in each. The tile trial's detour and inverters cost 66 ps on
+its worse path there (266.7 to 200.8 ps). Each configuration,
 ``signoff/LEVEL_eco_NAME.toml``, runs by ``make eco-signoff ECO=NAME
 LEVEL=...`` once the base is built; for a block trial that target makes
 the tile's run at 937.5 ps first, which the configuration names.
@@ -289,10 +341,16 @@ What an island can't do
   within M1 to M3, at the point that the router picks (within 0.04 um of
   the nearest in r42). Where a pin that an ECO takes off a net was reached
   over M4, that jumper stays on the net as a dead end, since no layer
-  above M3 may change: ``status_enabled`` leaves two on
+  above M3 may change: ``status_enabled`` left two on
   ``spare_ctl0_zero``, where the island's tie net reached the D pins of
   ``dff0`` and ``dff1``. The finish step lists them and counts every
   other violation.
+- Where the trim keeps wiring above M3 that no longer leads to a pin, the
+  router can take part of it off, and the stage then stops at the splice
+  (``the router moved wiring that it was to keep``). On the folded base
+  this stopped ``mac_trial`` on bit 13's net, and four of the eight nets
+  tried for ``extension_trial``. A fifth stopped on a kept wire that
+  still touched the moved pin. Such a change needs another net.
 - The trim handles default-width wires only, and fails on others.
 - The ECO's database is read back from its DEF and keeps dont_touch, but
   nothing else that the base's database holds beyond the DEF. The tile's

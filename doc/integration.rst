@@ -160,9 +160,10 @@ constraints with their 5% derate. They were measured flat with sign-off's
 final netlists and parasitics of both levels on the layouts of release
 1.3 (r39), by ``make clock-insertion`` at SS and by ``make
 clock-insertion-ff``, the same script at FF in a session of its own. The
-counts include the 205 spare flip-flops, which are sinks of the trees. On
-the layouts of r29 the hand-off set's own extraction gave figures up to
-2.6 ps lower.
+counts include the 205 spare flip-flops, which are sinks of the trees.
+They predate the fold for release 2.0, which adds the two ``apb_pclk``
+flip-flops of the ``ENABLED`` synchronizer. On the layouts of r29 the
+hand-off set's own extraction gave figures up to 2.6 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +357,7 @@ with ``--check``.
 Scan
 ----
 
-There are 66 scan chains with 35,436 scan flip-flops, and every chain
+There are 66 scan chains with 35,438 scan flip-flops, and every chain
 holds flip-flops of one clock only.
 
 .. list-table::
@@ -380,7 +381,7 @@ holds flip-flops of one clock only.
    * - 65
      - ``scan_in[65]``, ``scan_out[65]``
      - ``apb_pclk``
-     - 63
+     - 65
      - control region
 
 In shift mode ``scan_en`` is held high, which selects the scan input of
@@ -393,8 +394,15 @@ it was shifted in, and chains 64 and 65, with an odd number of stages,
 give it out inverted. Inside each chain the flip-flops follow the leaf
 nets of the clock tree (Floorplan, "Scan order"), so the order differs
 from release 1.0 and is read from the hand-off netlists. The scan ports
-take the budgets of the port timing table in both modes. ``make scan-shift`` shifts a pattern through every
-chain at 100 MHz on the routed netlists of both levels.
+take the budgets of the port timing table in both modes. ``make
+scan-shift`` shifts a pattern through every chain at 100 MHz on the
+routed netlists of both levels.
+
+The two stages of every synchronizer stand next to each other on their
+chain, first stage first, so that a first stage drives only its own
+second stage and no chain ends on one. ``make scan-report`` fails
+otherwise. The block level has ten synchronizers on chains 64 and 65,
+among them the one of ``STATUS.ENABLED``.
 
 The 205 spare flip-flops of the next section (12 in each tile and 13 in
 the block's own islands) are on no chain. Their SE, SI and D are tied
@@ -486,58 +494,81 @@ line is a comment that names the generator.
    * - ``orientation``
      - DEF orientation
    * - ``eco``
-     - in a metal revision's list only: the revision that uses the spare
-       (``status_enabled``), or empty for a spare still free
+     - in a metal revision's list only: the name of the revision that uses
+       the spare, or empty for a spare still free
 
-Metal revisions
----------------
+Register revision
+-----------------
 
-A metal revision changes M1 to M3 and V1 and V2 of the released block
-and nothing else: its outline, abstract, pins, cells, clock trees and
-every mask from V3 up are release 1.3's. A fabric that reserved the
-block for release 1.3 takes a revision without change, so its LEF
-(byte for byte release 1.3's), pin table and power feed hold as they
-are. The netlist, DEF, GDS, SDC and Liberty models of the revision
-replace the release's.
+``STATUS.REV`` (bits 7:4 at 0x004) gives the revision of the register
+interface, and not the mask set (Interface, "ENABLED and REV").
 
 .. list-table::
    :header-rows: 1
 
-   * - ``STATUS.REV``
+   * - release
      - layout
-     - what it adds
-   * - 0
-     - release 1.3 (commit ``892b753``)
-     -
-   * - 1
-     - metal revision ``status_enabled`` (release 1.4)
+     - ``REV``
      - ``STATUS.ENABLED``
+   * - 1.0 to 1.3
+     - base revisions
+     - 0
+     - absent, bit 2 reads 0
+   * - 1.4
+     - metal revision ``status_enabled`` on release 1.3's base
+     - 1
+     - present
+   * - 2.0
+     - base revision with ``ENABLED`` in its RTL
+     - 1
+     - present
 
-Software reads ``STATUS`` (0x004) and takes ``REV`` from bits 7:4 before
-it uses any later field. On a block that reads ``REV`` = 0, bit 2 reads 0
-and means nothing. On ``REV`` = 1, ``STATUS.ENABLED`` is the core's own
-copy of ``CTRL.ENABLE`` as the slices apply it, so after a ``CTRL``
-write software polls it until it equals the written value, instead of
-waiting out the handshake's worst case. The Interface chapter gives the
-bound, which at both speed grades is a read that starts at the eighth
-``apb_pclk`` edge after the write completes. While ``STATUS.CORE_RESET``
-reads 1, ``ENABLED`` reads 0, whatever ``CTRL.ENABLE`` holds; once the
-core leaves reset, the handshake restores the copy and ``ENABLED``
-follows. The blocks of one column should be of one revision, so that a
-single driver serves all eight.
+Releases 1.4 and 2.0 are the same to software. They are told apart by
+the revision that the hand-off set names: the mask list and the spare list
+of release 1.4 name ``status_enabled``, while release 2.0 is a base, whose
+set has no mask list and whose spare list has no ``eco`` column.
+
+Software reads ``STATUS`` and takes ``REV`` before it uses ``ENABLED``. On
+a block that reads ``REV`` = 0, bit 2 means nothing. On ``REV`` = 1,
+``ENABLED`` is the core's own copy of ``CTRL.ENABLE`` as the slices apply
+it, so after a ``CTRL`` write software polls it until it equals the
+written value, instead of waiting out the handshake's worst case. The
+Interface chapter gives the bound, which at both speed grades is a read
+that starts at the eighth ``apb_pclk`` edge after the write completes.
+
+During a core reset ``ENABLED`` reads 0, with one exception at each end of
+the reset, as the Interface chapter states. The first read of a core reset
+that shows ``CORE_RESET`` set can still return ``ENABLED`` as 1, and the
+first read that shows ``CORE_RESET`` clear after the reset can still return
+it as 0. Software that waits for the core to leave reset therefore reads
+``STATUS`` once more before it trusts ``ENABLED``. The blocks of one column
+should read one ``REV``, so that a single driver serves all eight.
+
+Metal revisions
+---------------
+
+A metal revision changes M1 to M3 and V1 and V2 of a released base
+revision B and nothing else. Its outline, cells, pins, clock trees and
+every mask from V3 up are those of B. A fabric that reserved the block for
+B takes a metal revision of B without change, since the abstract's size,
+pins and supplies, the pin table and the power feed hold as they are. The
+netlist, DEF, GDS, SDC and Liberty models of the revision replace those of
+B, and its hand-off set adds the list of masks that differ from B's GDS
+(``make mask-list``) and marks the spares that it uses. The ECO stage
+starts only from B's routed DEF, which B's hand-off set carries.
 
 Hand-off set
 ------------
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-routed databases of the block and the tile, after routing and fill. In
-``make signoff`` of release 1.4 the block's files come from the metal
-revision's layout (``build/eco/status_enabled``), and the set gains the
-revision's routed DEF (``merino_mac.def``) and the list of masks that
-differ from release 1.3 (``merino_mac.masks.txt``, from ``make
-mask-list``). The abstract is held byte for byte to release 1.3's by
-``make handoff-lef``, against the digest in
-``flow/merino_mac_release_1_3.lef.sha256``.
+routed databases of the block and the tile, after routing and fill. Every
+set holds the block's routed DEF, since the spare lists give places in its
+coordinates and a metal revision starts from it. ``make handoff-lef``
+holds the abstract's size, signal pins and supply pins to release 1.3's,
+against the digests in ``flow/merino_mac_release_1_3.lef.sections``, while
+its obstructions may change. For a metal revision the block's files come
+from the revision's layout (``HANDOFF_MAC_DIR``), and the spare lists take
+its change file (``METAL_CHANGES``).
 
 .. list-table::
    :header-rows: 1
@@ -554,12 +585,18 @@ mask-list``). The abstract is held byte for byte to release 1.3's by
      - sign-off DRC and LVS, ``make stack-seam``
      - LVS of devices, since ASAP7 has no LVS deck, and DRC of the
        windows that sign-off leaves out, apart from the seam
+   * - ``merino_mac.def``
+     - a copy of the routed block's DEF, the file that sign-off reads
+     -
+     - sign-off's whole run of the block, and ``make spare-list``
+     - the copy against the file that sign-off read
    * - ``merino_mac.lef``
      - the routed block's database, with its own shapes within 0.5 um of
        the edges and each used layer closed over the rest
      -
-     - ``make stack-timing`` (cascade pins against their partners)
-     - the abstract against the GDS
+     - ``make handoff-lef`` (size, pins and supplies against release
+       1.3's), ``make stack-timing`` (cascade pins against their partners)
+     - the abstract against the GDS, and its obstructions
    * - ``merino_mac.v``
      - the routed block's database, without fill and taps
      -

@@ -316,7 +316,7 @@ completes with ``apb_pslverr`` high, reads 0 and writes nothing. Writes to
      - [7:4] ``REV``
      - RO
      - 1
-     - metal revision of the block
+     - revision of the register interface
    * - 0x008
      - ``ERROR``
      - [0] ``ACC_COLLISION``
@@ -368,14 +368,15 @@ periods after the write sees it clear. Where an error and its clear meet
 in the same cycle, the flag stays set. ``STATUS`` is read through
 synchronizers too.
 
-Revision and ENABLED
-~~~~~~~~~~~~~~~~~~~~
+ENABLED and REV
+~~~~~~~~~~~~~~~
 
-``REV`` is the metal revision of the block. ``REV`` and ``ENABLED`` exist
-from metal revision 1 (release 1.4), which reads 1 in ``REV``. On release
-1.3 both fields read 0, as unlisted bits do, so software reads ``REV`` to
-tell the two apart and to learn whether ``ENABLED`` exists. ``ID`` is the
-same in both.
+``REV`` is the revision of the register interface that software sees.
+It is 0 without ``ENABLED`` (releases 1.0 to 1.3, where bits 7:4 read 0
+as unlisted bits) and 1 with it (releases 1.4 and 2.0). ``REV`` does not
+count mask sets. It changes only with the registers, so a metal revision
+or a new base that leaves them as they are keeps its value. ``ID`` is the
+same in every release.
 
 ``ENABLED`` shows the core domain's copy of ``CTRL.ENABLE``, the value
 that the slices act on, through a synchronizer of two registers in the

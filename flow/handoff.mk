@@ -14,7 +14,7 @@ FLOW_COMMON ?= flow/common.tcl
 # block is a metal revision of its base
 HANDOFF_MAC_DIR ?= $(MAC_DIR)
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
-REVISION_CHANGES ?=
+METAL_CHANGES ?=
 HANDOFF_DIR ?= build/handoff
 STACK_DIR ?= build/stack
 
@@ -25,14 +25,13 @@ SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_slice_$(
 MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode).sdc)
 # the same constraints at the 900 MHz mission's period
 MAC_MODE_SDC_900 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac_900mhz.$(mode).sdc)
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
-  merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900) \
-  $(if $(REVISION_CHANGES),$(HANDOFF_DIR)/merino_mac.def)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.def merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
+  merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
 
-.PHONY: handoff check-models stack-timing
+.PHONY: handoff handoff-lef check-models stack-timing
 
 handoff: $(HANDOFF_FILES)
-	@echo "note  reads $(HANDOFF_MAC_DIR)/final.odb, final.gds and final.def, the base's $(MAC_DIR)/place.def, the tile's $(HANDOFF_SLICE_DIR) views, final.odb and final.v$(if $(REVISION_CHANGES), and $(REVISION_CHANGES))"
+	@echo "note  reads $(HANDOFF_MAC_DIR)/final.odb, final.gds and final.def, the base's $(MAC_DIR)/place.def, the tile's $(HANDOFF_SLICE_DIR) views, final.odb and final.v$(if $(METAL_CHANGES), and $(METAL_CHANGES))"
 
 # models and abstract, one corner a session, with the netlist and the wires
 # from the slow session
@@ -109,10 +108,18 @@ $(HANDOFF_DIR)/merino_slice.spares.csv: $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF
 	python3 scripts/spare_list.py merino_slice $(HANDOFF_SLICE_DIR)/place.def $(HANDOFF_SLICE_DIR)/final.def $@ \
 	  --placed-list $(HANDOFF_SLICE_DIR)/reports/spares_placed.txt
 
-$(HANDOFF_DIR)/merino_mac.spares.csv: $(MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $(HANDOFF_SLICE_DIR)/merino_slice.lef scripts/spare_list.py $(REVISION_CHANGES)
+$(HANDOFF_DIR)/merino_mac.spares.csv: $(MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $(HANDOFF_SLICE_DIR)/merino_slice.lef scripts/spare_list.py $(METAL_CHANGES)
 	@mkdir -p $(dir $@)
 	python3 scripts/spare_list.py merino_mac $(MAC_DIR)/place.def $(HANDOFF_MAC_DIR)/final.def $@ \
-	  --placed-list $(MAC_DIR)/reports/spares_placed.txt --tile-lef $(HANDOFF_SLICE_DIR)/merino_slice.lef $(if $(REVISION_CHANGES),--changes $(REVISION_CHANGES))
+	  --placed-list $(MAC_DIR)/reports/spares_placed.txt --tile-lef $(HANDOFF_SLICE_DIR)/merino_slice.lef $(if $(METAL_CHANGES),--changes $(METAL_CHANGES))
+
+# the abstract's size, pins and supplies against release 1.3's, which every
+# later revision keeps; its obstructions may change
+BASE_LEF_SECTIONS := flow/merino_mac_release_1_3.lef.sections
+
+handoff-lef: $(HANDOFF_DIR)/merino_mac.lef $(BASE_LEF_SECTIONS) scripts/lef_sections.py
+	@echo "note  $(HANDOFF_DIR)/merino_mac.lef is written from $(HANDOFF_MAC_DIR)/final.odb"
+	@python3 scripts/lef_sections.py check $(HANDOFF_DIR)/merino_mac.lef $(BASE_LEF_SECTIONS)
 
 # each corner's model against the routed block with its tiles' netlists and
 # the same wires, under the same constraints, over a sweep of input slews and

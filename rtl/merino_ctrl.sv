@@ -116,7 +116,8 @@ module merino_ctrl
     .error_clear  (error_clear),
     .core_rst     (core_rst),
     .loading      (loading),
-    .error_flags  (error_flags)
+    .error_flags  (error_flags),
+    .copy_enable  (copy_enable)
   );
 
   merino_ctrl_send u_send (

@@ -24,7 +24,7 @@ SLICE_RUN_900 ?= $(SLICE_RUN)
 # the routed block that the scan report, the spare list and the hand-off
 # judge, and the change file of a metal revision of it
 HANDOFF_MAC_DIR ?= build/merino_mac
-REVISION_CHANGES ?=
+METAL_CHANGES ?=
 
 # make signoff sets REQUIRE_FINAL, so that a failed whole run is never
 # followed by checks on the placed netlists
@@ -144,24 +144,24 @@ fourstate: $(CELL_MODELS) $(FOURSTATE_DESIGN)
 unit-cells: build/merino_slice/synth.v build/merino_mac/synth.v build/merino_slice/final.v build/merino_mac/final.v build/merino_slice/merino_slice.lef
 	@scripts/unit_cells.py
 
-# scan chains of both routed levels: one clock a chain, equal lengths, links
-# across leaf nets and the hold buffers by the paths they sit on. A metal
-# revision's spare flip-flops in use count as functional flip-flops off the
-# chains, and the block's report gives the scan coverage that they cost.
+# scan chains of both routed levels: one clock a chain, equal lengths, the
+# stages of each synchronizer in order, links across leaf nets, the hold
+# buffers by the paths they sit on and the scan coverage. A metal revision's
+# spare flip-flops in use count as functional flip-flops off the chains.
 .PHONY: scan-report
-scan-report: build/merino_slice/final.odb $(HANDOFF_MAC_DIR)/final.odb build/merino_slice/merino_slice.lef $(REVISION_CHANGES)
+scan-report: build/merino_slice/final.odb $(HANDOFF_MAC_DIR)/final.odb build/merino_slice/merino_slice.lef $(METAL_CHANGES)
 	@mkdir -p $(CHECKS_DIR)/scan
 	@status=0; \
 	for level in merino_slice merino_mac; do \
 	  if [ $$level = merino_mac ]; then \
-	    inputs="DB=$(HANDOFF_MAC_DIR)/final.odb CHANGES=$(REVISION_CHANGES) TILE_REPORT=$(CHECKS_DIR)/scan/merino_slice.rpt"; \
+	    inputs="DB=$(HANDOFF_MAC_DIR)/final.odb CHANGES=$(METAL_CHANGES) TILE_REPORT=$(CHECKS_DIR)/scan/merino_slice.rpt"; \
 	  else \
 	    inputs="DB=build/merino_slice/final.odb HOLD_BUFFER_LIMIT=250"; \
 	  fi; \
 	  env $$inputs LEVEL=$$level TILE_LEF=build/merino_slice/merino_slice.lef REPORT=$(CHECKS_DIR)/scan/$$level.rpt \
 	    $(PNR_RUN) scripts/scan_report.tcl > $(CHECKS_DIR)/scan/$$level.log 2>&1 || status=1; \
 	  $(call verdict,$(CHECKS_DIR)/scan/$$level.log,^scan report: ) || status=1; \
-	  grep -h "^hold buffers\|^links\|^longest\|^spare flip-flops\|^used flip-flop\|^functional\|^scan coverage" $(CHECKS_DIR)/scan/$$level.rpt || true; \
+	  grep -h "^hold buffers\|^links\|^longest\|^synchronizers\|^spare flip-flops\|^used flip-flop\|^functional\|^scan coverage" $(CHECKS_DIR)/scan/$$level.rpt || true; \
 	done; \
 	exit $$status
 
@@ -171,13 +171,13 @@ HANDOFF_DIR ?= build/handoff
 
 # The placement is always the base's, since a metal revision moves no cell.
 .PHONY: spare-list
-spare-list: build/merino_slice/place.def build/merino_slice/final.def build/merino_mac/place.def $(HANDOFF_MAC_DIR)/final.def build/merino_slice/merino_slice.lef $(REVISION_CHANGES)
+spare-list: build/merino_slice/place.def build/merino_slice/final.def build/merino_mac/place.def $(HANDOFF_MAC_DIR)/final.def build/merino_slice/merino_slice.lef $(METAL_CHANGES)
 	@mkdir -p $(CHECKS_DIR)/spares
 	@status=0; \
 	for level in merino_slice merino_mac; do \
 	  if [ $$level = merino_mac ]; then \
 	    final=$(HANDOFF_MAC_DIR)/final.def; \
-	    options="--tile-lef build/merino_slice/merino_slice.lef $(if $(REVISION_CHANGES),--changes $(REVISION_CHANGES))"; \
+	    options="--tile-lef build/merino_slice/merino_slice.lef $(if $(METAL_CHANGES),--changes $(METAL_CHANGES))"; \
 	  else \
 	    final=build/merino_slice/final.def; \
 	    options=""; \

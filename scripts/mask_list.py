@@ -7,7 +7,6 @@ import time
 
 import klayout.db as db
 
-TOP = "merino_mac"
 PURPOSES = ("", ".PIN", ".LABEL")
 
 
@@ -16,7 +15,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_layout(path):
+def read_layout(path, top):
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
     layout = db.Layout()
@@ -24,11 +23,10 @@ def read_layout(path):
         layout.read(path)
     except RuntimeError as error:
         fail(f"{path} cannot be read: {error}")
-    if not layout.has_cell(TOP):
-        fail(f"{path} has no cell {TOP}")
-    top = layout.cell(TOP)
-    if top.bbox().empty():
-        fail(f"{path}: {TOP} is empty")
+    if not layout.has_cell(top):
+        fail(f"{path} has no cell {top}")
+    if layout.cell(top).bbox().empty():
+        fail(f"{path}: {top} is empty")
     return layout
 
 
@@ -59,6 +57,7 @@ def main():
     parser.add_argument("base", help="GDS of the base")
     parser.add_argument("revision", help="GDS of the revision")
     parser.add_argument("output", help="list of the layers that differ")
+    parser.add_argument("--top", default="merino_mac", help="the top cell of both layouts")
     parser.add_argument("--name", required=True, help="the revision's name, for the list")
     parser.add_argument("--technology", required=True, help="the kit's KLayout technology, whose LEF/DEF map names the routing layers")
     parser.add_argument("--properties", required=True, help="the kit's KLayout layer properties")
@@ -74,8 +73,8 @@ def main():
     if missing:
         fail(f"{args.technology} maps no layer {', '.join(missing)}")
     allowed = {layer + suffix for layer in args.allowed.split(",") for suffix in PURPOSES}
-    base = read_layout(args.base)
-    revision = read_layout(args.revision)
+    base = read_layout(args.base, args.top)
+    revision = read_layout(args.revision, args.top)
     print(f"note  read both layouts in {time.time() - start:.1f} s, {base.cells()} and {revision.cells()} cells")
 
     # Cells are compared by name, shape by shape on each layer, and each
@@ -132,7 +131,7 @@ def main():
 
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
     with open(args.output, "w") as file:
-        file.write(f"# layers of {TOP} in which the metal revision {args.name} differs from its base, by GDS layer and datatype\n")
+        file.write(f"# layers of {args.top} in which the metal revision {args.name} differs from its base, by GDS layer and datatype\n")
         for row in rows:
             file.write(row + "\n")
     print(f"mask list of {args.name}: {len(rows)} layers differ, all within {args.allowed}, compared in {elapsed:.1f} s, passed")

@@ -311,6 +311,32 @@ if {$on_chains != [llength $flops]} {
   fail "[expr {[llength $flops] - $on_chains}] of [llength $flops] flip-flops are on no chain from a scan_in port"
 }
 
+# The stages of each synchronizer follow each other on one chain, first
+# stage first, so that a first stage drives only its own next stage and no
+# chain ends on one.
+set last_stage {}
+foreach inst $flops {
+  if {[regexp {^(.*sync)\.stage\\?\[(\d+)\\?\]} [$inst getName] -> name stage]} {
+    dict set last_stage $name [expr {max($stage, [dict exists $last_stage $name] ? [dict get $last_stage $name] : 0)}]
+  }
+}
+dict for {number item} $chains {
+  set chain [lindex $item 0]
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    set inst [lindex $chain $index]
+    if {![regexp {^(.*sync)\.stage\\?\[(\d+)\\?\]} [$inst getName] -> name stage] || $stage == [dict get $last_stage $name]} {
+      continue
+    }
+    set next [lindex $chain [expr {$index + 1}]]
+    set follows [expr {$next ne "" && [regexp {^(.*sync)\.stage\\?\[(\d+)\\?\]} [$next getName] -> next_name next_stage]
+      && $next_name eq $name && $next_stage == $stage + 1}]
+    if {!$follows} {
+      fail "chain $number: stage $stage of $name is followed by [expr {$next eq "" ? "scan_out\[$number\]" : [$next getName]}], not by its own next stage"
+    }
+  }
+}
+say "synchronizers [dict size $last_stage], each with its stages in order on one chain"
+
 # spare flip-flops stay off the chains with SE, SI and D tied, so that
 # hooking one up in a metal fix changes no chain
 foreach inst $spares {
@@ -357,33 +383,36 @@ foreach inst $used_flops {
 }
 say [format "functional flip-flops %d, %d of them on chains" [llength $flops] $on_chains]
 
-# scan coverage that the revision's flip-flops cost, at this level and, with
-# the tile's report, over the block with its tiles
+# scan coverage at this level and, with the tile's report, over the block
+# with its tiles; a metal revision's flip-flops in use count against it
 proc coverage {what chained functional used} {
   global revision
-  set after [expr {$functional + $used}]
-  say [format "scan coverage %s: %d of %d functional flip-flops on chains (%.3f%%) before %s, %d of %d (%.3f%%) after" \
-    $what $chained $functional [expr {100.0 * $chained / $functional}] $revision $chained $after [expr {100.0 * $chained / $after}]]
+  set total [expr {$functional + $used}]
+  set line [format "scan coverage %s: %d of %d functional flip-flops on chains (%.3f%%)" $what $chained $total [expr {100.0 * $chained / $total}]]
+  if {$revision ne ""} {
+    append line [format ", %d of %d (%.3f%%) without %s" $chained $functional [expr {100.0 * $chained / $functional}] $revision]
+  }
+  say $line
 }
 if {$revision ne ""} {
   say [format "used flip-flops %d, functional flip-flops of %s excluded from the chains because a metal fix can't stitch them" [llength $used_flops] $revision]
-  coverage "of the $level level" $on_chains [llength $flops] [llength $used_flops]
-  if {[info exists ::env(TILE_REPORT)] && $::env(TILE_REPORT) ne ""} {
-    if {[catch {open $::env(TILE_REPORT)} stream]} {
-      fail "$::env(TILE_REPORT) cannot be read"
-    }
-    set text [read $stream]
-    close $stream
-    if {![regexp -line {^functional flip-flops (\d+), (\d+) of them on chains$} $text -> tile_flops tile_chained]} {
-      fail "$::env(TILE_REPORT) gives no count of functional flip-flops"
-    }
-    set tiles 0
-    foreach inst [$block getInsts] {
-      incr tiles [[$inst getMaster] isBlock]
-    }
-    say "note  reads $::env(TILE_REPORT): $tile_flops functional flip-flops in each of $tiles tiles, $tile_chained of them on chains"
-    coverage "over the block and its tiles" [expr {$on_chains + $tiles * $tile_chained}] [expr {[llength $flops] + $tiles * $tile_flops}] [llength $used_flops]
+}
+coverage "of the $level level" $on_chains [llength $flops] [llength $used_flops]
+if {[info exists ::env(TILE_REPORT)] && $::env(TILE_REPORT) ne ""} {
+  if {[catch {open $::env(TILE_REPORT)} stream]} {
+    fail "$::env(TILE_REPORT) cannot be read"
   }
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^functional flip-flops (\d+), (\d+) of them on chains$} $text -> tile_flops tile_chained]} {
+    fail "$::env(TILE_REPORT) gives no count of functional flip-flops"
+  }
+  set tiles 0
+  foreach inst [$block getInsts] {
+    incr tiles [[$inst getMaster] isBlock]
+  }
+  say "note  reads $::env(TILE_REPORT): $tile_flops functional flip-flops in each of $tiles tiles, $tile_chained of them on chains"
+  coverage "over the block and its tiles" [expr {$on_chains + $tiles * $tile_chained}] [expr {[llength $flops] + $tiles * $tile_flops}] [llength $used_flops]
 }
 
 # links: leaf nets, buffers and the longest link

@@ -112,6 +112,11 @@ from = ["u_ctrl.u_core_reset_sync.stage[1]*", "u_ctrl.u_preload.loading*", "u_ct
 reason = "STATUS and ERROR levels of the core domain, read on apb_pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_receive.copy_enable*"]
+reason = "the core's copy of CTRL.ENABLE, read on apb_pclk as STATUS.ENABLED through the register file's synchronizer, two RTL flip-flops of the control region"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_send.hold_*"]
 reason = "holding register of the handshake, steady while its request is out and taken by the core only after the synchronized request toggles"

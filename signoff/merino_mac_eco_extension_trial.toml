@@ -1,5 +1,5 @@
-# the block's extension trial at the 1,066.7 MHz grade: a load of a net wired
-# on M4 and M5 moved behind two spare inverters in series, the inverter's
+# the block's extension trial at the 1,066.7 MHz grade: a load that its net
+# reaches over M4 moved behind two spare inverters in series, the inverter's
 # input joined to the kept wiring within M1 to M3, against the routed base
 include = ["signoff/merino_mac.limits.toml", "signoff/merino_mac.common.toml"]
 design = "design.json"

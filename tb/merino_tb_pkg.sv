@@ -53,6 +53,7 @@ package merino_tb_pkg;
   localparam logic [31:0] CTRL_BITS = 32'h0000_0033;
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_CASC_EN = 32'h0000_0002;
+  localparam logic [3:0] STATUS_REV = 4'd1;
 
   localparam int FLAG_COLLISION = 0;
   localparam int FLAG_RESTART = 1;
@@ -152,6 +153,12 @@ package merino_tb_pkg;
     longint time_ps;
     logic level;
   } level_change_t;
+
+  typedef struct packed {
+    longint setup_ps;
+    logic enabled;
+    int watch;
+  } status_read_t;
 
   typedef struct packed {
     logic valid;
