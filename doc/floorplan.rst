@@ -149,10 +149,13 @@ after the tree and before the timing repair, by leaf net.
 Each chain is traced from its ``scan_in`` port to its ``scan_out`` port and
 joined again in the new order. In the tile the flip-flops of all four
 chains are sorted by the mean height of their leaf group and cut into four
-bands of 546, chain 0 at the south. Inside a band the leaf groups follow a
-short path from the chain's input pin to its output pin, and the
-flip-flops of each group follow a short path from where the last group
-ended towards the next one. The block level orders chains 64 and 65 the
+bands of 546, chain 0 at the south. Each band holds one of the four leaf
+groups of the operand registers, and that group leads the chain, since
+those registers are clocked earliest (Operand clocking) and so ask the
+least hold of the tile's scan input. The other leaf groups follow a short
+path from there to the chain's output pin, and the flip-flops of each
+group follow a short path from where the last group ended towards the
+next one. The block level orders chains 64 and 65 the
 same way, each on its own, and the stages of a synchronizer stay together
 in order. Ports, clocks and lengths do not change.
 
@@ -298,7 +301,12 @@ trees included, is split between the levels at SS with OCV.
 The flip-flops of the control region and the low channel are leaves of the
 block level itself. Their groups are delayed to arrive with the tiles'
 flip-flops, which sit a tile tree below the trunk, so they are held to the
-tiles' limits and not to the trunk's share. ``apb_pclk`` clocks only
+tiles' limits and not to the trunk's share. The target is the tiles' mean
+arrival at SS: the tile's view gives only its earliest and latest
+flip-flop, so the tile's views session also writes the mean
+(``merino_slice_arrival.txt``), and the block takes the middle of the
+view's two tree paths at the slew of each clock pin, moved by the mean's
+distance from that middle. ``apb_pclk`` clocks only
 block-level flip-flops and has the same limits. ``make clock-insertion``
 measures each part at its level on the final layouts, and the whole block
 flat with the tiles' netlists and parasitics.
@@ -312,6 +320,28 @@ feeds the root buffer, and three more levels of buffers, each midway
 between the tile pins that it serves, reach every tile's clock pin.
 Branches of the same depth at the ends of the trunk reach the low channel
 and the control region.
+
+Operand clocking
+----------------
+
+The operand registers (``s0_data``, ``s0_scale``, ``s0_weight``,
+``s0_tag``, ``s0_first`` and ``s0_format``) capture the west pins behind
+the operand clock gate. Left to the tree builder, the gate hangs on a leaf
+of the tile's tree and its registers two levels below it, which made them
+the tile's latest flip-flops. Every operand input then needed one or two
+hold buffers in the tile to meet its budget, and the block level buffered
+the pins whose requirement came out highest once more, in up to sixteen
+tiles each.
+
+The gate is therefore moved onto the ``clk`` port net, ahead of the root
+buffer, right after the tree is built. Its registers are then the tile's
+earliest, about 50 ps before the tile's mean arrival at SS and 28 ps at FF,
+and neither level needs hold delay on an operand or scan input. The early
+launch costs hold buffers on a few short paths from the operand registers
+into the first product stage, and the operand registers are listed under
+``[[timing.offset]]`` in the tile's budgets, since they lie outside the 5%
+of the period that sign-off allows a port register from the mean. The
+figures are in the run record of release 2.0 (r45).
 
 Block power grid
 ----------------

@@ -26,7 +26,7 @@ define run_stage
 	@env $(3) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-SLICE_VIEWS := $(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_typical.lib $(SLICE_DIR)/merino_slice_fast.lib
+SLICE_VIEWS := $(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_typical.lib $(SLICE_DIR)/merino_slice_fast.lib $(SLICE_DIR)/merino_slice_arrival.txt
 
 .PHONY: layout slice-layout mac-layout layout-early layout-pictures check-floorplan FORCE
 

@@ -8,8 +8,8 @@ MAC_SIGNOFF_JOBS ?= 8
 
 MAC_MODES_SDC := constraints/merino_mac.func.sdc constraints/merino_mac.shift.sdc constraints/merino_mac.ports.sdc constraints/merino_margins.sdc constraints/merino_period.sdc constraints/merino_drivers.sdc
 MAC_BACKEND_TCL := $(FLOW_COMMON) $(MAC_FLOW)/settings.tcl
-MAC_TILE_TIMING := $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_fast.lib
-MAC_BACKEND_ENV := TILE_LEF=$(SLICE_DIR)/merino_slice.lef TILE_LIB_SLOW=$(SLICE_DIR)/merino_slice_slow.lib TILE_LIB_FAST=$(SLICE_DIR)/merino_slice_fast.lib SDC_DIR=constraints REPORT_DIR=$(MAC_DIR)/reports
+MAC_TILE_TIMING := $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_fast.lib $(SLICE_DIR)/merino_slice_arrival.txt
+MAC_BACKEND_ENV := TILE_LEF=$(SLICE_DIR)/merino_slice.lef TILE_LIB_SLOW=$(SLICE_DIR)/merino_slice_slow.lib TILE_LIB_FAST=$(SLICE_DIR)/merino_slice_fast.lib TILE_ARRIVAL=$(SLICE_DIR)/merino_slice_arrival.txt SDC_DIR=constraints REPORT_DIR=$(MAC_DIR)/reports
 
 .PHONY: mac-backend mac-timing mac-signoff mac-signoff-g1067 mac-timing-g1067
 

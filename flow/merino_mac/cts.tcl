@@ -185,7 +185,7 @@ set tile_pins [lmap tap $tiles {sta::db_to_sta_pin [lindex $tap 1]}]
 # every group waits for the tiles' own trees: delay cells at its root bring
 # its registers' mean arrival to that of the tiles' registers, so that the
 # whole block stays within its skew
-set target [mean [lmap pin $tile_pins {expr {[arrival $pin func_slow] + ([tile_tree $pin min] + [tile_tree $pin max]) / 2}}]]
+set target [mean [lmap pin $tile_pins {expr {[arrival $pin func_slow] + [tile_mean $pin]}}]]
 set delay_buffers {}
 for {set round 0} {$round < 40} {incr round} {
   set late 0

@@ -136,7 +136,7 @@ proc mean {values} {
 
 # the tile's own tree behind its clk pin at SS, from the clock tree path of
 # its view at the slew that the pin sees
-proc tile_tree {pin kind} {
+proc tile_tree {pin kind {slew ""}} {
   set file [open $::env(TILE_LIB_SLOW)]
   set text [read $file]
   close $file
@@ -154,13 +154,30 @@ proc tile_tree {pin kind} {
     fail "the tile's view has no template $template"
   }
   set index [split $index ,]
-  set slew [get_property $pin slew_max_rise]
+  if {$slew eq ""} {
+    set slew [get_property $pin slew_max_rise]
+  }
   for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
   set x0 [lindex $index [expr {$i - 1}]]
   set x1 [lindex $index $i]
   set y0 [lindex $values [expr {$i - 1}]]
   set y1 [lindex $values $i]
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# the tile's mean register arrival behind a clk pin at SS: the middle of its
+# view's two tree paths at the pin's slew, moved as far as the mean that the
+# tile's own views session measured lies from that middle at an ideal clock
+proc tile_mean {pin} {
+  set file [open $::env(TILE_ARRIVAL)]
+  set text [read $file]
+  close $file
+  if {![regexp {mean ([-0-9.]+)} $text -> mean]} {
+    fail "$::env(TILE_ARRIVAL) gives no mean clock arrival"
+  }
+  set middle [expr {([tile_tree $pin min] + [tile_tree $pin max]) / 2}]
+  set ideal [expr {([tile_tree $pin min 0] + [tile_tree $pin max 0]) / 2}]
+  return [expr {$middle + $mean - $ideal}]
 }
 
 # insertion and skew at SS over both levels: the trunk at the tile pins, the

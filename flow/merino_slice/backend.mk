@@ -60,8 +60,8 @@ $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/final.odb FORCE
 
 SLICE_VIEWS_ENV := INPUT_DB=$(SLICE_DIR)/final.odb SDC_FILE=constraints/merino_slice.views.sdc
 
-$(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib &: $(SLICE_DIR)/views.stamp
-	$(call run_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/logs/views_slow.log,$(SLICE_VIEWS_ENV) CORNER=slow OUTPUT_LEF=$(SLICE_DIR)/merino_slice.lef OUTPUT_LIB=$(SLICE_DIR)/merino_slice_slow.lib)
+$(SLICE_DIR)/merino_slice.lef $(SLICE_DIR)/merino_slice_slow.lib $(SLICE_DIR)/merino_slice_arrival.txt &: $(SLICE_DIR)/views.stamp
+	$(call run_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/logs/views_slow.log,$(SLICE_VIEWS_ENV) CORNER=slow OUTPUT_LEF=$(SLICE_DIR)/merino_slice.lef OUTPUT_LIB=$(SLICE_DIR)/merino_slice_slow.lib OUTPUT_ARRIVAL=$(SLICE_DIR)/merino_slice_arrival.txt)
 
 $(SLICE_DIR)/merino_slice_typical.lib $(SLICE_DIR)/merino_slice_fast.lib: $(SLICE_DIR)/merino_slice_%.lib: $(SLICE_DIR)/views.stamp
 	$(call run_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/logs/views_$*.log,$(SLICE_VIEWS_ENV) CORNER=$* OUTPUT_LIB=$@)

@@ -19,6 +19,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $reports/cts.rpt
 
+# operand gate on the clock port
+# The operand registers capture the west pins behind their own gate, which the
+# tree puts two levels below a leaf, so they were the latest sinks and every
+# operand input needed hold delay in the tile and again in the block. Hung on
+# the port ahead of the root buffer, the gate clocks them early instead.
+set operand_gate [[ord::get_db_block] findInst u_operand_gate.u_icg]
+set gate_clock [$operand_gate findITerm CLK]
+$gate_clock disconnect
+$gate_clock connect [[[ord::get_db_block] findBTerm clk] getNet]
+
 # scan chains in the order of the leaf nets, one band of leaf groups a chain
 # from the south, since the hold repair would otherwise buffer every link
 # whose capturing flip-flop hangs on a later leaf
@@ -46,6 +56,21 @@ set keyed [lsort -real -index 1 $keyed]
 set keyed [lsort -real -index 0 $keyed]
 set total [llength [concat {*}[lmap item $keyed {lindex $item 2}]]]
 
+# leaf nets below the operand gate
+set operand_leaves {}
+set frontier [list [[$operand_gate findITerm GCLK] getNet]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend operand_leaves [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
 set file [open $reports/scan_order.txt w]
 set lengths {}
 set next 0
@@ -64,7 +89,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set block [ord::get_db_block]
   set start [centre [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
   set end [centre [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]]
-  set ordered [concat {*}[leaf_order $band $start $end]]
+  # a band's operand registers lead its chain, since they are clocked
+  # earliest and so ask the least hold of the scan input
+  set leading {}
+  set rest {}
+  foreach unit $band {
+    if {[leaf_net [lindex $unit 0]] in $operand_leaves} {
+      lappend leading $unit
+    } else {
+      lappend rest $unit
+    }
+  }
+  if {[llength $leading] > 0 && [llength $rest] > 0} {
+    set toward [mean_point [lmap unit $rest {centre [lindex $unit 0]}]]
+    set ordered [concat {*}[leaf_order $leading $start $toward]]
+    set ordered [concat $ordered {*}[leaf_order $rest [centre [lindex $ordered end]] $end]]
+  } else {
+    set ordered [concat {*}[leaf_order $band $start $end]]
+  }
   restitch $head $ordered $tail
   lassign [chain_figures $ordered] crossing wire longest
   set line [format "chain %d: %d flip-flops, %d links across leaf nets, %.0f um of links, longest %.1f um" $chain [llength $ordered] $crossing $wire $longest]

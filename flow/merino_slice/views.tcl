@@ -25,3 +25,13 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name merino_slice_$::env(CORNER) $::env(OUTPUT_LIB)
+
+# mean clock arrival at the registers
+# The view gives only the earliest and latest register, and the operand
+# registers are clocked well ahead of the rest, so the block balances its own
+# registers to this mean rather than to the middle of the two.
+if {[info exists ::env(OUTPUT_ARRIVAL)]} {
+  set file [open $::env(OUTPUT_ARRIVAL) w]
+  puts $file [format "mean %.3f" [mean_clock_arrival clk]]
+  close $file
+}
