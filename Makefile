@@ -35,6 +35,7 @@ SDC_merino_slice := $(addprefix constraints/,merino_slice.func.sdc merino_slice.
 
 EARLY_merino_slice ?= build/merino_slice/synth.v
 EARLY_merino_mac ?= build/merino_mac/synth.v
+EARLY_FLAGS_merino_mac := -D tile_power=$(NO_TILE_POWER)
 
 .PHONY: synth synth-slice synth-mac equiv-slice early $(addprefix early-,$(LEVELS)) check check-design model-check FORCE
 
@@ -78,7 +79,7 @@ early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	mkdir -p build/$*
-	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
+	signoff run signoff/$*.toml $(EARLY_FLAGS_$*) --early $(EARLY_$*) -j $(SIGNOFF_CORES) 2>&1 | tee build/$*/early.log
 
 # what CI runs, each target counted as one check
 CHECKS := tools-present model-check check-design check-power-feed fourstate synth layout check-floorplan equiv-slice-placed early
@@ -87,7 +88,7 @@ check:
 	scripts/run_checks.sh $(CHECKS)
 
 check-design:
-	signoff run signoff/merino_mac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
+	signoff run signoff/merino_mac.toml -D tile_power=$(NO_TILE_POWER) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/check-mac
 	signoff run signoff/merino_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/check-slice
 
 # the whole sign-off: each grade's tile run before its block's, then the

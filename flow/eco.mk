@@ -27,6 +27,7 @@ ECO_LAYERS_merino_mac := M1-M3
 # timing takes, and the periods of both grades, which the same layout serves.
 ECO_GRADE_merino_slice := signoff/merino_slice_g1067.toml
 ECO_GRADE_merino_mac := signoff/merino_mac_g1067.toml
+ECO_GRADE_FLAGS_merino_mac := -D tile_power=signoff/merino_mac.no_tile_power.toml
 ECO_PERIODS := 937.5 1111
 
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -72,7 +73,7 @@ build/stamps/eco-base-%: eco-base-check FORCE
 
 build/eco/%_base/parasitics/SS.spef: build/stamps/eco-base-%
 	@mkdir -p build/eco
-	$(SIGNOFF) run $(ECO_GRADE_$*) --only slack,electrical -j 4 --out build/eco/$*_base > build/eco/$*_base.log 2>&1 \
+	$(SIGNOFF) run $(ECO_GRADE_$*) $(ECO_GRADE_FLAGS_$*) --only slack,electrical -j 4 --out build/eco/$*_base > build/eco/$*_base.log 2>&1 \
 	  || { tail -n 20 build/eco/$*_base.log; exit 1; }
 	test -f build/eco/$*_base/parasitics/FF.spef
 
@@ -150,8 +151,8 @@ $(ECO_DIR)/merino_slice_typical.lib $(ECO_DIR)/merino_slice_fast.lib: $(ECO_DIR)
 
 eco: eco-arguments $(ECO_DIR)/final.gds $(ECO_VIEWS_$(LEVEL))
 
-# the block's configurations name the tile's release run at their grade
-ECO_SIGNOFF_NEEDS_merino_mac := build/signoff/merino_slice_g1067/report.json
+# the block's configurations name the tile's run at their grade and take its power
+ECO_SIGNOFF_NEEDS_merino_mac := build/signoff/merino_slice_g1067.power.toml
 
 build/signoff/merino_slice_g1067/report.json: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory slice-signoff-g1067

@@ -1,7 +1,13 @@
 # the 900 MHz mission: the layout is built for the faster grade and timed
 # here at 1111 ps, with the mission's tile run and the tile's power at that clock
-include = ["signoff/merino_mac.limits.toml", "signoff/merino_mac.common.toml"]
+include = ["signoff/merino_mac.limits.toml", "signoff/merino_mac.common.toml", "$tile_power"]
 design = "design.json"
+
+# each tile counts at the power of the tile's own run at this grade, which
+# make writes from that run's report (scripts/tile_power.py); runs that
+# leave out power and ir may name signoff/merino_mac.no_tile_power.toml
+[vars]
+tile_power = "build/signoff/merino_slice.power.toml"
 
 [files]
 synth = "build/merino_mac/synth.v"
@@ -14,9 +20,6 @@ lef = "build/merino_slice/merino_slice.lef"
 gds = "build/merino_slice/final.gds"
 lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/merino_slice/merino_slice_typical.lib", fast = "build/merino_slice/merino_slice_fast.lib" }
 report = "build/signoff/merino_slice/report.json"
-
-[power]
-macro_mw.merino_slice = 3.86       # the tile's own sign-off run at this grade, its workload at TT
 
 [[mode]]
 name = "func"

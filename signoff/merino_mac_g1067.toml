@@ -1,7 +1,13 @@
 # the 1,066.7 MHz speed grade: the same layout as merino_mac.toml, timed at
 # 937.5 ps, with the grade's tile run and the tile's power at that clock
-include = ["signoff/merino_mac.limits.toml", "signoff/merino_mac.common.toml"]
+include = ["signoff/merino_mac.limits.toml", "signoff/merino_mac.common.toml", "$tile_power"]
 design = "design.json"
+
+# each tile counts at the power of the tile's own run at this grade, which
+# make writes from that run's report (scripts/tile_power.py); runs that
+# leave out power and ir may name signoff/merino_mac.no_tile_power.toml
+[vars]
+tile_power = "build/signoff/merino_slice_g1067.power.toml"
 
 [files]
 synth = "build/merino_mac/synth.v"
@@ -16,7 +22,6 @@ lib = { slow = "build/merino_slice/merino_slice_slow.lib", typical = "build/meri
 report = "build/signoff/merino_slice_g1067/report.json"
 
 [power]
-macro_mw.merino_slice = 4.54       # the tile's own sign-off run at this grade, its workload at TT
 # the workload runs clk at the constraints' period, which the bench takes
 # from the first +period_ns it is given
 workload = "test=workload +period_ns=0.9375"

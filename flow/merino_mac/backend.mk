@@ -51,17 +51,24 @@ $(MAC_DIR)/final.gds: $(MAC_DIR)/gds.stamp
 	  -rd tile_gds=$(SLICE_DIR)/final.gds -rd work=$(MAC_DIR)/gds -rd output=$@ \
 	  > $(MAC_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(MAC_DIR)/logs/gds.log; exit 1; }
 
+# the tile's power at a grade, from the tile's own whole run at that grade;
+# runs that leave out power and ir take none
+NO_TILE_POWER := signoff/merino_mac.no_tile_power.toml
+
+build/signoff/%.power.toml: build/signoff/%/report.json scripts/tile_power.py FORCE
+	python3 scripts/tile_power.py $< $@
+
 # sign-off of the block, timing alone or whole; the whole run needs the tile's own
 
 mac-timing: $(MAC_DIR)/final.def
-	$(SIGNOFF) run signoff/merino_mac.toml --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing
+	$(SIGNOFF) run signoff/merino_mac.toml -D tile_power=$(NO_TILE_POWER) --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing
 
-mac-signoff: $(MAC_DIR)/final.gds
+mac-signoff: $(MAC_DIR)/final.gds build/signoff/merino_slice.power.toml
 	$(SIGNOFF) run signoff/merino_mac.toml $(SIGNOFF_FLAGS) -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac
 
 # the same layout at the 1,066.7 MHz grade, after the tile's run at that grade
-mac-signoff-g1067: $(MAC_DIR)/final.gds
+mac-signoff-g1067: $(MAC_DIR)/final.gds build/signoff/merino_slice_g1067.power.toml
 	$(SIGNOFF) run signoff/merino_mac_g1067.toml $(SIGNOFF_FLAGS) -j $(MAC_SIGNOFF_JOBS) --out build/signoff/merino_mac_g1067
 
 mac-timing-g1067: $(MAC_DIR)/final.def
-	$(SIGNOFF) run signoff/merino_mac_g1067.toml --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing_g1067
+	$(SIGNOFF) run signoff/merino_mac_g1067.toml -D tile_power=$(NO_TILE_POWER) --only slack,electrical,clocks -j $(MAC_SIGNOFF_JOBS) --out build/signoff/mac_timing_g1067
