@@ -25,10 +25,21 @@ SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/merino_slice_$(
 MAC_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac.$(mode).sdc)
 # the same constraints at the 900 MHz mission's period
 MAC_MODE_SDC_900 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/merino_mac_900mhz.$(mode).sdc)
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.gds merino_mac.def merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,merino_mac.revision merino_mac.gds merino_mac.def merino_mac.lef merino_mac.v merino_mac.spef merino_mac.pins.csv \
   merino_slice.v merino_slice.lef merino_slice.spef merino_slice.spares.csv merino_mac.spares.csv) $(MAC_LIBS) $(SLICE_LIBS) $(MAC_MODE_SDC) $(MAC_MODE_SDC_900)
 
 .PHONY: handoff handoff-lef check-models stack-timing
+
+# revision name of the set: the all-layer base and the metal revision on it;
+# a metal revision's build sets METAL_REVISION
+BASE_REVISION := B
+METAL_REVISION ?= 0
+
+$(HANDOFF_DIR)/merino_mac.revision: FORCE
+	@mkdir -p $(dir $@)
+	@printf 'merino_mac revision %s%s\nbase revision %s, all layers\nmetal revision %s\n' \
+	  $(BASE_REVISION) $(METAL_REVISION) $(BASE_REVISION) $(METAL_REVISION) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 handoff: $(HANDOFF_FILES)
 	@echo "note  reads $(HANDOFF_MAC_DIR)/final.odb, final.gds and final.def, the base's $(MAC_DIR)/place.def, the tile's $(HANDOFF_SLICE_DIR) views, final.odb and final.v$(if $(METAL_CHANGES), and $(METAL_CHANGES))"

@@ -131,8 +131,11 @@ def extract(args):
     with open(args.output, "w") as stream:
         stream.write(f"# size, signal pins and supply pins of {args.name} abstract of {MACRO}, each a digest\n")
         stream.write("# of its statements with the shapes sorted; the obstructions are left out\n")
-        stream.write(f"# written by: python3 scripts/lef_sections.py extract {args.lef} {args.output} --name \"{args.name}\"\n")
+        origin = f" --origin \"{args.origin}\"" if args.origin else ""
+        stream.write(f"# written by: python3 scripts/lef_sections.py extract {args.lef} {args.output} --name \"{args.name}\"{origin}\n")
         stream.write(f"# from {args.lef}, sha256 {file_digest(args.lef)}\n")
+        if args.origin:
+            stream.write(f"# which is {args.origin}\n")
         for name, (value, summary) in found.items():
             stream.write(f"{name} {value} {summary}\n")
     print(f"wrote {args.output}: {len(found)} sections of {args.lef}")
@@ -183,6 +186,7 @@ def main():
     command.add_argument("lef")
     command.add_argument("output")
     command.add_argument("--name", required=True, help="whose abstract it is, such as \"release 1.3's\"")
+    command.add_argument("--origin", help="how that LEF was made, so that it can be made again")
     command = commands.add_parser("check", help="compare a LEF with written digests")
     command.add_argument("lef")
     command.add_argument("sections")
