@@ -72,13 +72,19 @@ if {[llength $tiles] != $expected} {
 }
 
 # a clock port that reaches a register, a clock gate or a tile other than
-# through a buffer or an inverter has no tree
+# through a buffer or an inverter has no tree. The tile's operand gate hangs
+# on its port ahead of the tree on purpose, and only that gate may.
+set early_gates {u_operand_gate.u_icg}
 foreach clock [all_clocks] {
   set port [get_property $clock sources]
   set sinks {}
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_lib_cells -quiet -of_objects $cell]
+    if {$level eq "tile" && [get_full_name $cell] in $early_gates} {
+      puts "note  [get_full_name $pin] hangs on [get_full_name $port] ahead of the tree"
+      continue
+    }
     if {$master eq "" || !([get_property $master is_buffer] || [get_property $master is_inverter])} {
       lappend sinks [get_full_name $pin]
     }
