@@ -1,6 +1,8 @@
-# Trial of the metal-only ECO on the tile: the two loads of _03538_ (C2,
-# towards c2_sum[1]) move behind spare_r1c3_inv0 and inv1 in series, about
-# 16 um from the net, which leaves the function as it was.
+# Trial of the metal-only ECO on the tile: the two loads of _03538_ (C2 of
+# the cascade adder, towards c2_sum[1] and [2]) move behind spare_r1c3_inv0
+# and inv1 in series, which leaves the function as it was. The island lies
+# about 15 um from the net's driver, and the base's setup slack at 937.5 ps
+# and SS is 263.0 ps at c2_sum[1] and 209.3 ps at c2_sum[2].
 
 net eco_trial_inverted
 net eco_trial_restored
