@@ -10,8 +10,8 @@ R16 to R19 from the review of the plan for the 1,066.7 MHz speed grade
 (release 1.2), R20 to R24 from the review of the plan for spare cells
 and the metal-only ECO stage (release 1.3), R25 to R29 from the
 reading of the plan for the metal revision ``status_enabled`` (release
-1.4), and R33 and R34 from the fold of that revision into the base of
-release 2.0.
+1.4), and R30 to R34 from the reading of the plan for release 2.0, the
+all-layer revision B that folds that revision into the base.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,36 @@ release 2.0.
        the metal revision include.
      - ``--only crossings`` on a base configuration and on both
        configurations of the metal revision (r42)
+   * - R30
+     - A flat hold-buffer target of release 1.2's 2,713 needs the tile at
+       159 or fewer, yet the block level's rise from 217 to 486 was traced
+       to the tile's operand pins alone, and the tile keeps its spares
+       (16 x 191 = 3,056 before any block-level buffer).
+     - medium
+     - The targets are set per level: the block level at most 217, the
+       tile at most 191 and flat at most 16 x 191 + 217 = 3,273, with the
+       tile's own rise from 156 to 191 explained.
+     - the hold-buffer counts of both levels in the scan report and the
+       run record of release 2.0 (r45)
+   * - R31
+     - The trials' change files tap release 1.3's synthesized net names
+       (``_02940_`` in ``mac_trial``, ``_03538_``, ``_13333_`` and
+       ``_13041_`` in ``slice_trial``), which a new synthesis numbers
+       anew, so a trial would connect its spares to another signal.
+     - high
+     - Each trial's net and loads are chosen again from release 2.0's
+       netlists by what they carry, and the trials run with
+       ``--record``.
+     - the trials' ``frozen``, ``equiv`` and ``bench`` at 937.5 ps (r45)
+   * - R32
+     - The block configurations counted each tile at a typed 4.54 or
+       3.86 mW, so a rebuilt tile that draws more would be undercounted
+       in the block's power and IR drop and still pass (R18's case).
+     - high
+     - ``make`` writes each grade's tile power from that tile run's
+       report, which must say SIGNOFF PASS, and the block
+       configurations include it.
+     - the block runs' power items and the record (r45)
    * - R33
      - ``make check`` applied the metal revision's patches with
        ``--forward``, which fails on sources that already hold them, so

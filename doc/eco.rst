@@ -268,47 +268,36 @@ The trials
 
 Both levels are qualified with a function-neutral change in the shape of
 a real fix: two spare inverters of one island put in series in front of
-loads of a functional net. On the folded base of release 2.0 the trials
-are these.
+loads of a functional net. On base revision B (release 2.0) the nets and
+loads were chosen again from the new netlists by what they carry, since a
+new synthesis numbers nets anew, each with at least 80 ps of setup slack
+at every endpoint at 937.5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - trial
      - change
-     - worst setup slack through the changed nets, SS, 937.5 ps, by the
-       stage's estimate
-     - stage time
+     - base setup slack at the loads, SS, 937.5 ps
    * - ``slice_trial``
      - both loads of ``_03538_`` (C2 of the cascade adder, towards
        ``c2_sum[1]`` and ``[2]``) behind ``spare_r1c3_inv0`` and ``inv1``,
        about 15 um away
-     - 200.5 ps
-     - 34 s
+     - 263.0 and 209.3 ps
    * - ``mac_trial``
-     - the four entry registers of the accumulator's bit 23 (loads of
-       ``_02995_``) behind ``spare_ctl0_inv0`` and ``inv1``, about 11 um
+     - the four entry registers of the accumulator's bit 13, the loads of
+       ``_02985_``, behind ``spare_ctl0_inv0`` and ``inv1``, about 9 um
        away
-     - 567.1 ps
-     - 23 s
+     - 567.6 to 571.2 ps
    * - ``extension_trial``
-     - the load ``u_ctrl.u_accumulator.u_add.c1_difference[0]`` of
-       ``_01753_``, which reaches it over an M4 jumper, behind
-       ``spare_ctl2_inv0`` and ``inv1``
-     - 369.3 ps
-     - 25 s
+     - entry 1 of the accumulator's bit 8, one load of ``_02980_``, which
+       reaches the other three entries over M4, behind ``spare_ctl0_inv0``
+       and ``inv1``, about 4 um away; the net keeps its M4 wiring and the
+       inverter's input joins it
+     - 564.2 to 567.7 ps
 
-The figures come from the fold's run of ``make eco-trial`` on that base,
-in the same build. Each trial changed four nets and no cell, and
-the layers that differ from the base's GDS are M1, M2, M3, V1 and V2
-(``make mask-list``). The inverter's input of ``extension_trial`` joins
-the kept M4 jumper's via stack on M3, 2.236 um from the new pin. The tile
-is release 1.3's, so its trial keeps its net and its wiring figures of
-r44. The block's nets were chosen again. Bit 13's net (``_02985_`` on the
-folded base) now reaches its loads over an M4 jumper, and with every load
-moved the stage stopped at the splice (section What an island can't do),
-so ``mac_trial`` moved to bit 23, whose net lies within M1 to M3. The
-trials have not been signed off on the folded base.
+The tile's synthesis is release 1.3's, so its trial keeps its net. The
+stage's figures and the trials' sign-off runs on base B are in r45.
 
 On release 1.3's base the first two trials were qualified in r40 on the
 accumulator's bit 13 and on the same tile net, and all three were signed
@@ -347,10 +336,13 @@ What an island can't do
   other violation.
 - Where the trim keeps wiring above M3 that no longer leads to a pin, the
   router can take part of it off, and the stage then stops at the splice
-  (``the router moved wiring that it was to keep``). On the folded base
-  this stopped ``mac_trial`` on bit 13's net, and four of the eight nets
-  tried for ``extension_trial``. A fifth stopped on a kept wire that
-  still touched the moved pin. Such a change needs another net.
+  (``the router moved wiring that it was to keep``). In a build of the
+  folded base before the operand clocking this stopped ``mac_trial`` on
+  bit 13's net and four of eight nets tried for ``extension_trial``, and
+  a fifth stopped on a kept wire that still touched the moved pin. On
+  base B it rules out every D net beside ``spare_strip31`` that reaches
+  its register over an M4 jumper serving that register alone. Such a
+  change needs another net.
 - The trim handles default-width wires only, and fails on others.
 - The ECO's database is read back from its DEF and keeps dont_touch, but
   nothing else that the base's database holds beyond the DEF. The tile's

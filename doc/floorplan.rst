@@ -24,7 +24,7 @@ assigned by their names and every other cell by the registers that most
 of its fan-out reaches. Operands enter on the west edge beside the weight
 banks and flow east through decode and multiply, alignment and reduction
 and conversion, and the cascade adder takes the band along the east edge
-(r36, the layouts of release 1.2, drawn by ``flow/pictures.py``, ``make pictures``).
+(r45, the layouts of release 2.0, drawn by ``flow/pictures.py``, ``make pictures``).
 
 All sizes below are in micrometres. Rows are 0.27 um high and sites
 0.054 um wide.
@@ -314,7 +314,7 @@ flat with the tiles' netlists and parasitics.
 .. image:: images/merino_mac_clock_trunk.png
    :width: 100%
 
-The clock trunk of r36 with north to the right, the west strip drawn forty
+The clock trunk of r45 with north to the right, the west strip drawn forty
 times wider than the rest of the block. The ``clk`` port at mid-height
 feeds the root buffer, and three more levels of buffers, each midway
 between the tile pins that it serves, reach every tile's clock pin.

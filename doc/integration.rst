@@ -158,12 +158,14 @@ every flip-flop, tiles included, counted from the input of the
 ``BUFx4_ASAP7_75t_R`` that drives the pin, under the function mode
 constraints with their 5% derate. They were measured flat with sign-off's
 final netlists and parasitics of both levels on the layouts of release
-1.3 (r39), by ``make clock-insertion`` at SS and by ``make
+2.0 (r45), by ``make clock-insertion`` at SS and by ``make
 clock-insertion-ff``, the same script at FF in a session of its own. The
-counts include the 205 spare flip-flops, which are sinks of the trees.
-They predate the fold for release 2.0, which adds the two ``apb_pclk``
-flip-flops of the ``ENABLED`` synchronizer. On the layouts of r29 the
-hand-off set's own extraction gave figures up to 2.6 ps lower.
+counts include the 205 spare flip-flops, which are sinks of the trees,
+and the two ``apb_pclk`` flip-flops of the ``ENABLED`` synchronizer. The
+earliest ``clk`` arrivals are the tiles' operand registers, which are
+clocked ahead of the rest of the tile on purpose (Floorplan, "Operand
+clocking"). On the layouts of r29 the hand-off set's own extraction gave
+figures up to 2.6 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -177,35 +179,36 @@ hand-off set's own extraction gave figures up to 2.6 ps lower.
    * - ``clk``
      - SS
      - 35,576
-     - 327.4 ps
-     - 357.6 ps
-     - 30.2 ps
+     - 288.7 ps
+     - 368.4 ps
+     - 79.7 ps
    * - ``clk``
      - FF
      - 35,576
-     - 209.3 ps
-     - 228.2 ps
-     - 18.9 ps
+     - 185.2 ps
+     - 236.7 ps
+     - 51.6 ps
    * - ``apb_pclk``
      - SS
-     - 65
-     - 57.7 ps
-     - 60.4 ps
-     - 2.7 ps
+     - 67
+     - 58.3 ps
+     - 60.8 ps
+     - 2.5 ps
    * - ``apb_pclk``
      - FF
-     - 65
-     - 32.0 ps
-     - 35.0 ps
-     - 3.0 ps
+     - 67
+     - 32.2 ps
+     - 35.3 ps
+     - 3.1 ps
 
 On the layouts of r29 the driver accounted for 12.1 ps of the ``clk``
 figures at SS and 5.4 ps at FF, and with the early derate the earliest
 ``clk`` arrival was 283.4 ps at SS and 181.6 ps at FF. These were not
-measured again on r31, r37 or r39, whose tile trees (168.0, 170.0 and
-178.0 ps) and trunks (193.8, 191.9 and 193.0 ps, 194.1 ps in r29) moved
-little. The models give ``clk`` a pin capacitance of
-2.84 fF at SS and 3.30 fF at FF, in release 1.2 (r37) as before. The insertion at every flip-flop is
+measured again on r31, r37, r39 or r45, whose tile trees (168.0, 170.0,
+178.0 and 186.4 ps) and trunks (193.8, 191.9, 193.0 and 200.3 ps, 194.1 ps
+in r29) moved little. The models give ``clk`` a pin capacitance of
+2.85 fF at SS and 3.31 fF at FF in release 2.0 (r45), against 2.84 and
+3.30 fF in release 1.2 (r37). The insertion at every flip-flop is
 limited to 595 ps at SS and the skew to 100 ps (Specification, "Clock
 insertion").
 
@@ -317,8 +320,9 @@ Power
 -----
 
 The block's grid is fed from the fabric's power straps at fixed points on
-its M9 straps, and its static IR drop of 0.79% on VDD and 0.89% on VSS
-against the block level's 1.2% (r29) holds only for this feed. The
+its M9 straps, and its static IR drop against the block level's 1.2%
+holds only for this feed: 0.90% on VDD and 1.01% on VSS at 1,066.7 MHz,
+0.77% and 0.86% at 900 MHz, with each tile at its own run's power (r45). The
 fabric's straps must reach the block's M9 straps with a pad of each rail
 at every position below, 16 um long and touching its strap at least every
 2 um along that length.
@@ -497,6 +501,30 @@ line is a comment that names the generator.
      - in a metal revision's list only: the name of the revision that uses
        the spare, or empty for a spare still free
 
+Changes from release 1.4
+------------------------
+
+Release 2.0 replaces release 1.4 in a fabric without change. The
+abstract's size, signal pins and supply pins are release 1.3's, as release
+1.4's were (``make handoff-lef``), and so are the pin table, the power
+feed points, the port budgets of both grades and the register interface
+with ``REV`` = 1 and ``ENABLED``.
+
+Inside, every layer is new (r45):
+
+* The ``ENABLED`` synchronizer is two RTL flip-flops on scan chain 65, so
+  all 35,438 functional flip-flops are on chains, against 35,436 in
+  release 1.4, and every spare cell is free.
+* The tiles' operand registers are clocked from the tile's clock pin
+  ahead of its tree, about 50 ps before the rest at SS. The flat ``clk``
+  skew is 79.7 ps at SS (30.2 ps in release 1.4), inside the 100 ps limit,
+  and insertion is 368.4 ps.
+* The block has 215 hold buffers at its own level and 103 in each tile,
+  against 486 and 191.
+* The Liberty models, the SDC files, the netlist, the DEF and the GDS are
+  new, and the figures of the Clocks and Power sections are release 2.0's.
+  Setup at 937.5 ps is +17.5 ps at the block, +23.3 ps flat.
+
 Register revision
 -----------------
 
@@ -524,9 +552,11 @@ interface, and not the mask set (Interface, "ENABLED and REV").
      - present
 
 Releases 1.4 and 2.0 are the same to software. They are told apart by
-the revision that the hand-off set names: the mask list and the spare list
-of release 1.4 name ``status_enabled``, while release 2.0 is a base, whose
-set has no mask list and whose spare list has no ``eco`` column.
+the hand-off set's revision name. Release 2.0's set carries
+``merino_mac.revision``, which reads ``B0``: base revision B with no metal
+revision. Release 1.4 is revision A1, metal revision 1 (``status_enabled``)
+on base revision A, which is release 1.3's layout. Its set predates the
+revision file, and its mask list and spare list name ``status_enabled``.
 
 Software reads ``STATUS`` and takes ``REV`` before it uses ``ENABLED``. On
 a block that reads ``REV`` = 0, bit 2 means nothing. On ``REV`` = 1,
@@ -578,6 +608,12 @@ its change file (``METAL_CHANGES``).
      - corner
      - checked by
      - not checked
+   * - ``merino_mac.revision``
+     - ``flow/handoff.mk``: the base revision letter and the metal
+       revision number, ``B0`` for release 2.0
+     -
+     - nothing reads it back
+     - that it matches the layout, which rests on the build that wrote it
    * - ``merino_mac.gds``
      - the routed block's DEF, merged with the tiles' and the cells'
        layouts

@@ -313,3 +313,50 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,896 (tile), 584 (block)
      - ``r41_release_1_3.rst``
+   * - r42
+     - block, metal revision ``status_enabled``
+     - both configurations of the revision whole with ``--record``,
+       SIGNOFF PASS, ``frozen`` with no change
+     - at 937.5 ps: +46.7; at 1111 ps: +220.2
+     - 0
+     - +6.3
+     - 0
+     - 0 judged markers
+     - 584 (block)
+     - ``r42_status_enabled.rst``
+   * - r43
+     - both levels, release 1.4 (``2e96cd5``)
+     - ``make signoff`` with the release bars from a clean clone, 22 of
+       22 checks passed, SIGNOFF PASS in all four configurations
+     - at 937.5 ps: +22.9 (tile), +46.7 (block), +33.8 (flat); at
+       1111 ps: +163.3, +220.2, +207.3
+     - 0
+     - +12.0 (tile), +6.3 (block), +5.2 (flat)
+     - 0
+     - 0 judged markers
+     - 1,896 (tile), 584 (block)
+     - ``r43_release_1_4.rst``
+   * - r44
+     - the three ECO trials on release 1.3's base
+     - each trial's configuration whole with ``--record``, SIGNOFF PASS,
+       ``frozen`` 20 of 20
+     - +200.8 (tile trial's net), +537.1 (block trial's), +177.1
+       (extension trial's)
+     - 0
+     - +12.0 (tile), +6.3 (block)
+     - 0
+     - 0 judged markers
+     - 1,896 (tile), 584 (block)
+     - ``r44_trials.rst``
+   * - r45
+     - both levels, release 2.0, base revision B
+     - the four configurations whole with ``--record``, SIGNOFF PASS in
+       all four; the own checks passed
+     - at 937.5 ps: +25.2 (tile), +17.5 (block), +23.3 (flat); at
+       1111 ps: +154.3, +191.0, +196.8
+     - 0
+     - +11.9 (tile), +11.9 (block), +11.2 (flat)
+     - 0
+     - 0 judged markers
+     - 1,886 (tile), 558 (block)
+     - ``r45_release_2_0.rst``

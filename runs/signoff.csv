@@ -1,19 +1,19 @@
 name,figure,value
 merino_mac,bench_cycles,3487
 merino_mac,bench_macs_per_cycle,160
-merino_mac,cell_area_um2,583.856
+merino_mac,cell_area_um2,557.787
 merino_mac,core_area_um2,51037.9
 merino_mac,die_area_um2,51037.9
-merino_mac,excepted_endpoints,64
+merino_mac,excepted_endpoints,68
 merino_mac,exceptions,10
-merino_mac,hold_slack_ns,0.006264
+merino_mac,hold_slack_ns,0.011898
 merino_mac,max_delays_ns,1.111
 merino_mac,period_ns,1.111
-merino_mac,power_mw,63.9998
-merino_mac,setup_slack_ns,0.220169
-merino_mac,synth_cells,1952
-merino_mac,timed_endpoints,7826
-merino_mac,wire_length_um,20545.4
+merino_mac,power_mw,62.7133
+merino_mac,setup_slack_ns,0.191017
+merino_mac,synth_cells,1995
+merino_mac,timed_endpoints,7834
+merino_mac,wire_length_um,20456.4
 merino_mac_eco_extension_trial,bench_cycles,3487
 merino_mac_eco_extension_trial,bench_macs_per_cycle,160
 merino_mac_eco_extension_trial,cell_area_um2,583.856
@@ -44,65 +44,35 @@ merino_mac_eco_mac_trial,setup_slack_ns,0.046669
 merino_mac_eco_mac_trial,synth_cells,1952
 merino_mac_eco_mac_trial,timed_endpoints,7826
 merino_mac_eco_mac_trial,wire_length_um,20566.9
-merino_mac_eco_status_enabled,bench_cycles,3487
-merino_mac_eco_status_enabled,bench_macs_per_cycle,160
-merino_mac_eco_status_enabled,cell_area_um2,583.856
-merino_mac_eco_status_enabled,core_area_um2,51037.9
-merino_mac_eco_status_enabled,die_area_um2,51037.9
-merino_mac_eco_status_enabled,excepted_endpoints,68
-merino_mac_eco_status_enabled,exceptions,10
-merino_mac_eco_status_enabled,hold_slack_ns,0.006264
-merino_mac_eco_status_enabled,max_delays_ns,1.111
-merino_mac_eco_status_enabled,period_ns,1.111
-merino_mac_eco_status_enabled,power_mw,63.9998
-merino_mac_eco_status_enabled,setup_slack_ns,0.220169
-merino_mac_eco_status_enabled,synth_cells,1995
-merino_mac_eco_status_enabled,timed_endpoints,7830
-merino_mac_eco_status_enabled,wire_length_um,20600.4
-merino_mac_eco_status_enabled_g1067,bench_cycles,3487
-merino_mac_eco_status_enabled_g1067,bench_macs_per_cycle,160
-merino_mac_eco_status_enabled_g1067,cell_area_um2,583.856
-merino_mac_eco_status_enabled_g1067,core_area_um2,51037.9
-merino_mac_eco_status_enabled_g1067,die_area_um2,51037.9
-merino_mac_eco_status_enabled_g1067,excepted_endpoints,68
-merino_mac_eco_status_enabled_g1067,exceptions,10
-merino_mac_eco_status_enabled_g1067,hold_slack_ns,0.006264
-merino_mac_eco_status_enabled_g1067,max_delays_ns,0.9375
-merino_mac_eco_status_enabled_g1067,period_ns,0.9375
-merino_mac_eco_status_enabled_g1067,power_mw,75.2977
-merino_mac_eco_status_enabled_g1067,setup_slack_ns,0.046669
-merino_mac_eco_status_enabled_g1067,synth_cells,1995
-merino_mac_eco_status_enabled_g1067,timed_endpoints,7830
-merino_mac_eco_status_enabled_g1067,wire_length_um,20600.4
 merino_mac_g1067,bench_cycles,3487
 merino_mac_g1067,bench_macs_per_cycle,160
-merino_mac_g1067,cell_area_um2,583.856
+merino_mac_g1067,cell_area_um2,557.787
 merino_mac_g1067,core_area_um2,51037.9
 merino_mac_g1067,die_area_um2,51037.9
-merino_mac_g1067,excepted_endpoints,64
+merino_mac_g1067,excepted_endpoints,68
 merino_mac_g1067,exceptions,10
-merino_mac_g1067,hold_slack_ns,0.006264
+merino_mac_g1067,hold_slack_ns,0.011898
 merino_mac_g1067,max_delays_ns,0.9375
 merino_mac_g1067,period_ns,0.9375
-merino_mac_g1067,power_mw,75.2977
-merino_mac_g1067,setup_slack_ns,0.046669
-merino_mac_g1067,synth_cells,1952
-merino_mac_g1067,timed_endpoints,7826
-merino_mac_g1067,wire_length_um,20545.4
+merino_mac_g1067,power_mw,73.8317
+merino_mac_g1067,setup_slack_ns,0.017517
+merino_mac_g1067,synth_cells,1995
+merino_mac_g1067,timed_endpoints,7834
+merino_mac_g1067,wire_length_um,20456.4
 merino_slice,bench_cycles,3487
 merino_slice,bench_macs_per_cycle,160
-merino_slice,cell_area_um2,1895.57
+merino_slice,cell_area_um2,1886.17
 merino_slice,core_area_um2,2998.11
 merino_slice,die_area_um2,2998.11
 merino_slice,excepted_endpoints,0
 merino_slice,exceptions,2
-merino_slice,hold_slack_ns,0.011958
+merino_slice,hold_slack_ns,0.011934
 merino_slice,period_ns,1.111
-merino_slice,power_mw,3.85685
-merino_slice,setup_slack_ns,0.163291
+merino_slice,power_mw,3.78597
+merino_slice,setup_slack_ns,0.15432
 merino_slice,synth_cells,10862
 merino_slice,timed_endpoints,9072
-merino_slice,wire_length_um,52701.1
+merino_slice,wire_length_um,52891.2
 merino_slice_eco_slice_trial,bench_cycles,3487
 merino_slice_eco_slice_trial,bench_macs_per_cycle,160
 merino_slice_eco_slice_trial,cell_area_um2,1895.57
@@ -119,15 +89,15 @@ merino_slice_eco_slice_trial,timed_endpoints,9072
 merino_slice_eco_slice_trial,wire_length_um,52731.8
 merino_slice_g1067,bench_cycles,3487
 merino_slice_g1067,bench_macs_per_cycle,160
-merino_slice_g1067,cell_area_um2,1895.57
+merino_slice_g1067,cell_area_um2,1886.17
 merino_slice_g1067,core_area_um2,2998.11
 merino_slice_g1067,die_area_um2,2998.11
 merino_slice_g1067,excepted_endpoints,0
 merino_slice_g1067,exceptions,2
-merino_slice_g1067,hold_slack_ns,0.011958
+merino_slice_g1067,hold_slack_ns,0.011934
 merino_slice_g1067,period_ns,0.9375
-merino_slice_g1067,power_mw,4.53902
-merino_slice_g1067,setup_slack_ns,0.022937
+merino_slice_g1067,power_mw,4.45588
+merino_slice_g1067,setup_slack_ns,0.025213
 merino_slice_g1067,synth_cells,10862
 merino_slice_g1067,timed_endpoints,9072
-merino_slice_g1067,wire_length_um,52701.1
+merino_slice_g1067,wire_length_um,52891.2
