@@ -360,3 +360,15 @@ level in um2, macros excluded.
      - 0 judged markers
      - 1,886 (tile), 558 (block)
      - ``r45_release_2_0.rst``
+   * - r46
+     - both levels, release 2.0 (``905d501``)
+     - ``make signoff`` with the release bars from a clean clone, 21 of
+       21 checks passed, SIGNOFF PASS in all four configurations
+     - at 937.5 ps: +25.2 (tile), +17.5 (block), +23.3 (flat); at
+       1111 ps: +154.3, +191.0, +196.8
+     - 0
+     - +11.9 (tile), +11.9 (block), +11.2 (flat)
+     - 0
+     - 0 judged markers
+     - 1,886 (tile), 558 (block)
+     - ``r46_release_2_0.rst``

@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Written by scripts/signoff_summary.py from the report.json of each whole run of r43 (the release run of release 1.4: the tile at both grades and the metal revision status_enabled at both grades).
+Written by scripts/signoff_summary.py from the report.json of each whole run of r46 (the release run of release 2.0: both levels at both grades).
 
 merino_slice
 ------------
@@ -61,16 +61,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12919 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12839 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 50530 pins; total: 3.857 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 50361 pins; total: 3.786 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.14286 % (at most 0.8), 1 mV at clkbuf_0__02186_ (56.052, 32.13); drop/VSS: 0.13357 % (at most 0.8), 0.935 mV at clkbuf_leaf_8_clk (17.442, 36.72)
+     - drop/VDD: 0.13657 % (at most 0.8), 0.956 mV at u_cascade_add.c1_large[22]$_DFF_P_ (65.205, 8.91); drop/VSS: 0.14143 % (at most 0.8), 0.99 mV at clkbuf_leaf_2_clk (16.47, 7.02)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -82,16 +82,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 12816 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12816 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - output_setup/func/SS: 0.16329 ns (at least 0), down_wr_vector[2]$_DFF_P_/QN to down_out_wr_vector[2]; setup/func/SS: 0.19644 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D
+     - output_setup/func/SS: 0.15432 ns (at least 0), up_rst[2]$_DFF_P_/QN to up_out_rst; setup/func/SS: 0.19871 ns (at least 0), casc_in_valid to u_cascade_add.c1_difference[6]$_DFF_P_/D
    * - clocks
      - pass
-     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.014947 ns (at most 0.05555), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1402, mean 0.1551; 0 of 1610 port registers over
+     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.012495 ns (at most 0.05555), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1446, mean 0.1571; 0 of 1437 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst rebuffer43/A 0.178 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.484 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst rebuffer61/A 0.2366 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.521 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -109,7 +109,7 @@ Verdict: PASS.
      - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - cell_area_um2: 1895.6 (at most 1906.1)
+     - cell_area_um2: 1886.2 (at most 1906.1)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
@@ -175,16 +175,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12919 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 12839 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 50530 pins; total: 4.539 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
+     - annotated: 100 % (at least 95), of 50361 pins; total: 4.456 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.16743 % (at most 0.8), 1.17 mV at clkbuf_0__02186_ (56.052, 32.13); drop/VSS: 0.15786 % (at most 0.8), 1.1 mV at clkbuf_leaf_8_clk (17.442, 36.72)
+     - drop/VDD: 0.16029 % (at most 0.8), 1.12 mV at u_cascade_add.c1_large[22]$_DFF_P_ (65.205, 8.91); drop/VSS: 0.16729 % (at most 0.8), 1.17 mV at clkbuf_leaf_2_clk (16.47, 7.02)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -196,16 +196,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12896 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 12816 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 12816 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.022937 ns (at least 0), casc_in_data[23] to u_cascade_add.c1_difference[6]$_DFF_P_/D; output_setup/func/SS: 0.16479 ns (at least 0), down_wr_vector[2]$_DFF_P_/QN to down_out_wr_vector[2]
+     - setup/func/SS: 0.025213 ns (at least 0), casc_in_valid to u_cascade_add.c1_difference[6]$_DFF_P_/D; output_setup/func/SS: 0.15582 ns (at least 0), up_rst[2]$_DFF_P_/QN to up_out_rst
    * - clocks
      - pass
-     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.014947 ns (at most 0.046875), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1402, mean 0.1551; 0 of 1610 port registers over
+     - tree/func: 2196 clock pins; port_skew/func/SS/clk: 0.012495 ns (at most 0.046875), u_product_path.s1_valid$_SDFF_PP0_/CLK at 0.1446, mean 0.1571; 0 of 1437 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst rebuffer43/A 0.178 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.484 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst rebuffer61/A 0.2366 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _17443_/Y 3.521 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -223,7 +223,7 @@ Verdict: PASS.
      - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - cell_area_um2: 1895.6 (at most 1906.1); period_ns: 0.9375 (at most 0.9375)
+     - cell_area_um2: 1886.2 (at most 1906.1); period_ns: 0.9375 (at most 0.9375)
    * - faults
      - n/a
      - no [[fault]] is listed for this run
@@ -231,8 +231,8 @@ Verdict: PASS.
      - pass
      - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
-merino_mac_eco_status_enabled
------------------------------
+merino_mac
+----------
 
 Verdict: PASS.
 
@@ -276,8 +276,8 @@ Verdict: PASS.
      - pass
      - clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC; unlisted/func: 0 crossings with no [[crossing]] entry
    * - frozen
-     - pass
-     - base_layers: 0 changes; pins: 0 changes
+     - n/a
+     - the configuration freezes nothing
    * - placement
      - pass
      - placed: 0 instances are not placed; inside: 0 cells lie outside the die
@@ -289,16 +289,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7792 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7517 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 18755 pins; total: 64 mW on the run test=workload, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18262 pins; total: 62.71 mW on the run test=workload, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.77986 % (at most 1.2), 5.46 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.87729 % (at most 1.2), 6.14 mV at g_slice[14].u_slice (35.612, 659.88)
+     - drop/VDD: 0.765 % (at most 1.2), 5.35 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 0.86 % (at most 1.2), 6.02 mV at g_slice[15].u_slice (35.612, 705.24)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -310,16 +310,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7454 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7454 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.22017 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.31422 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
+     - setup/func/SS: 0.19102 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.32943 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012842 ns (at most 0.05555), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
+     - tree/func: 523 clock pins; port_skew/func/SS/clk: 0.0071552 ns (at most 0.05555), u_ctrl.u_accumulator.g_entry[3].value[14]$_SDFF_PP0_/CLK at 0.3385, mean 0.3313; 0 of 79 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1139 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04134_/Y 1.19 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
@@ -345,8 +345,8 @@ Verdict: PASS.
      - pass
      - listed: 0 figures are not in runs/signoff.csv (--record writes them); measured: 0 recorded figures were not measured
 
-merino_mac_eco_status_enabled_g1067
------------------------------------
+merino_mac_g1067
+----------------
 
 Verdict: PASS.
 
@@ -390,8 +390,8 @@ Verdict: PASS.
      - pass
      - clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC; unlisted/func: 0 crossings with no [[crossing]] entry
    * - frozen
-     - pass
-     - base_layers: 0 changes; pins: 0 changes
+     - n/a
+     - the configuration freezes nothing
    * - placement
      - pass
      - placed: 0 instances are not placed; inside: 0 cells lie outside the die
@@ -403,16 +403,16 @@ Verdict: PASS.
      - nets: 0 kinds of supply net are missing; pins: 0 supply pins are on no net of their kind (global_connect ties cells that were added late)
    * - routing
      - pass
-     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7792 signal nets open
+     - inside: 0 signal nets have a wire or pin wholly outside the die; opens: 0 of 7517 signal nets open
    * - antenna
      - n/a
      - the kit has no antenna rules
    * - power
      - pass
-     - annotated: 100 % (at least 95), of 18755 pins; total: 75.3 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
+     - annotated: 100 % (at least 95), of 18262 pins; total: 73.83 mW on the run test=workload +period_ns=0.9375, mode func, corner TT
    * - ir
      - pass
-     - drop/VDD: 0.91729 % (at most 1.2), 6.42 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 1.0319 % (at most 1.2), 7.22 mV at g_slice[14].u_slice (35.612, 659.88)
+     - drop/VDD: 0.90043 % (at most 1.2), 6.3 mV at g_slice[0].u_slice (35.62, 24.84); drop/VSS: 1.0121 % (at most 1.2), 7.08 mV at g_slice[14].u_slice (35.612, 659.88)
    * - drc
      - pass
      - gds/wires: 0 wires, vias or pins of the database are missing from the GDS; gds/cells: 0 cells differ between the GDS and the database
@@ -424,16 +424,16 @@ Verdict: PASS.
      - typical: a typical corner is needed for power and clock slew; used: 0 corners are in no mode
    * - parasitics
      - pass
-     - SS: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7732 loaded nets have no or partial parasitics (unrouted or open?)
+     - SS: 0 of 7454 loaded nets have no or partial parasitics (unrouted or open?); TT: 0 of 7454 loaded nets have no or partial parasitics (unrouted or open?)
    * - slack
      - pass
-     - setup/func/SS: 0.046669 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.14072 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
+     - setup/func/SS: 0.017517 ns (at least 0), casc_in_data[23] to g_slice[0].u_slice/casc_in_data[23]; output_setup/func/SS: 0.15593 ns (at least 0), u_ctrl.u_accumulator.u_add.out_side[1]$_DFF_P_/QN to res_tag[1]
    * - clocks
      - pass
-     - tree/func: 521 clock pins; port_skew/func/SS/clk: 0.012842 ns (at most 0.046875), u_ctrl.u_accumulator.u_add.out_sum[0]$_DFF_P_/CLK at 0.3308, mean 0.318; 0 of 79 port registers over
+     - tree/func: 523 clock pins; port_skew/func/SS/clk: 0.0071552 ns (at most 0.046875), u_ctrl.u_accumulator.g_entry[3].value[14]$_SDFF_PP0_/CLK at 0.3385, mean 0.3313; 0 of 79 port registers over
    * - electrical
      - pass
-     - slew/func/SS: 0 pins over; worst g_slice[12].u_slice/scan_en 0.1101 ns (at most 0.3129); capacitance/func/SS: 0 pins over; worst _04095_/Y 2.53 fF (at most 23.04)
+     - slew/func/SS: 0 pins over; worst clock_trunk1/A 0.1139 ns (at most 0.32); capacitance/func/SS: 0 pins over; worst _04134_/Y 1.19 fF (at most 23.04)
    * - sdc
      - pass
      - read/func: holds at 3 corners; no_help/func: holds at 3 corners
