@@ -296,8 +296,14 @@ at every endpoint at 937.5 ps.
        inverter's input joins it
      - 564.2 to 567.7 ps
 
-The tile's synthesis is release 1.3's, so its trial keeps its net. The
-stage's figures and the trials' sign-off runs on base B are in r45.
+The tile's synthesis is release 1.3's, so its trial keeps its net. Each
+trial changed four nets and no cell, and ended on SIGNOFF PASS at 937.5 ps
+with ``frozen`` passing on all of its 20 items (r45). The tile trial's
+detour and inverters cost 63 ps on its worse path (263.0 to 199.7 ps at
+``c2_sum[1]``). The extension trial's new pin joins the kept M4 wiring of
+``_02980_`` on M3, 3.819 um away. Release 1.3's extension net, the D net of
+``u_preload.wr_hop[2]``, now also reaches ``u_preload.slice[2]`` with 49.2
+ps, short of the 80 ps that a trial net needs.
 
 On release 1.3's base the first two trials were qualified in r40 on the
 accumulator's bit 13 and on the same tile net, and all three were signed

@@ -438,13 +438,54 @@ endpoint at 937.5 ps (R22):
      - ``spare_ctl0_inv0`` and ``inv1``, about 4 um
      - 564.2 to 567.7 ps
 
-The D net of ``u_preload.wr_hop[2]``, release 1.3's extension trial,
-reaches ``u_preload.slice[2]`` with 49.2 ps on base B, short of the 80
-ps that a trial net needs.
+Release 1.3's extension net is no longer a trial net: the D net of
+``u_preload.wr_hop[2]`` reaches ``u_preload.slice[2]`` with 49.2 ps on base
+B, and the eight D nets tried beside ``spare_strip31`` each reach their
+register over an M4 jumper of its own, part of which the router took off
+in every one, which the stage refuses. Of the nets tried at other islands,
+``_01753_`` at ``ctl2`` failed the stage's final rule check (an overlap on
+its own M3), ``_01679_`` at ``ctl1`` a minimum-area rule on the island's
+tie net, and three of the four entries of ``_02980_`` at ``ctl0`` the
+same checks; entry 1 passed.
 
-The trials' whole sign-off runs at 937.5 ps with ``[frozen]`` and ``--record``
-were still running when the release commit was made; their results are
-added below.
+Each trial then ran through the stage and whole through sign-off at 937.5
+ps with ``[frozen]`` and ``--record`` (``make eco-signoff``), beside the
+release run of r46, after its commit. Sign-off's setup and hold are the
+level's worst, which the trials leave as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stage
+     - sign-off
+   * - ``slice_trial``
+     - cells added, removed, moved, resized 0; 4 nets changed; M1 10,
+       V1 10, M2 79, V2 39, M3 59 shapes; worst setup through the changed
+       nets 195.1 ps by the stage's estimate
+     - SIGNOFF PASS, 28 checks, ``frozen`` 20 of 20 with no change,
+       nets_rerouted 4; setup +25.2 ps, hold +11.9 ps; 199.7 ps at
+       ``c2_sum[1]`` and 202.7 ps at ``c2_sum[2]`` after the change; 34.4
+       min at four jobs
+   * - ``mac_trial``
+     - cells 0; 4 nets; M1 8, V1 8, M2 40, V2 17, M3 28; 529.4 ps
+     - SIGNOFF PASS, 30 checks, ``frozen`` 20 of 20, nets_rerouted 4;
+       +17.5 / +11.9 ps; 531.1 to 534.8 ps at the four entries; 53.7 min
+   * - ``extension_trial``
+     - cells 0; 4 nets; M1 6, V1 6, M2 15, V2 4, M3 6; 535.9 ps;
+       ``_02980_`` keeps its M4 wiring, and the new pin joins it on M3
+       3.819 um away (V1 1, M2 1.800 um, V2 1, M3 2.124 um of new wire)
+     - SIGNOFF PASS, 30 checks, ``frozen`` 20 of 20, nets_rerouted 4;
+       +17.5 / +11.9 ps; 538.3 ps at entry 1; 52.1 min
+
+``make eco-trial`` rebuilt the three trial DEFs byte for byte
+(``d1532553...``, ``e4135906...``, ``d45683a8...``), and the netlists and
+the tile trial's GDS and views with them. The block trials' GDS files
+differ from the signed-off ones only in their date records. ``make
+mask-list`` was not run on the trials; that only M1 to M3 changed rests
+on the stage's layer check and on sign-off's ``frozen``. Both block
+trials use ``ctl0``'s two inverters, each in a build of its own. The
+trials' rows in ``runs/signoff.csv`` are these runs'.
 
 Not done
 --------
@@ -453,5 +494,9 @@ Not done
   tile-to-output paths that had 38 to 50 ps of slack.
 - The block's setup margin at 937.5 ps was not recovered.
 - Sign-off's DRC checks a drawn sample of 105 of the block's 525 windows.
+- An extension from a net whose M4 jumper serves one register alone is
+  refused by the stage on base B, since the router takes part of that
+  jumper off; the extension trial had to use a net that reaches three
+  other registers over M4.
 - The rtl check left 119 of the tile's 6,625 compare points to random
   simulation in both tile runs.

@@ -16,34 +16,34 @@ merino_mac,timed_endpoints,7834
 merino_mac,wire_length_um,20456.4
 merino_mac_eco_extension_trial,bench_cycles,3487
 merino_mac_eco_extension_trial,bench_macs_per_cycle,160
-merino_mac_eco_extension_trial,cell_area_um2,583.856
+merino_mac_eco_extension_trial,cell_area_um2,557.787
 merino_mac_eco_extension_trial,core_area_um2,51037.9
 merino_mac_eco_extension_trial,die_area_um2,51037.9
-merino_mac_eco_extension_trial,excepted_endpoints,64
+merino_mac_eco_extension_trial,excepted_endpoints,68
 merino_mac_eco_extension_trial,exceptions,10
-merino_mac_eco_extension_trial,hold_slack_ns,0.006264
+merino_mac_eco_extension_trial,hold_slack_ns,0.011898
 merino_mac_eco_extension_trial,max_delays_ns,0.9375
 merino_mac_eco_extension_trial,period_ns,0.9375
-merino_mac_eco_extension_trial,power_mw,75.2977
-merino_mac_eco_extension_trial,setup_slack_ns,0.046667
-merino_mac_eco_extension_trial,synth_cells,1952
-merino_mac_eco_extension_trial,timed_endpoints,7826
-merino_mac_eco_extension_trial,wire_length_um,20546.6
+merino_mac_eco_extension_trial,power_mw,73.8322
+merino_mac_eco_extension_trial,setup_slack_ns,0.017517
+merino_mac_eco_extension_trial,synth_cells,1995
+merino_mac_eco_extension_trial,timed_endpoints,7834
+merino_mac_eco_extension_trial,wire_length_um,20464.4
 merino_mac_eco_mac_trial,bench_cycles,3487
 merino_mac_eco_mac_trial,bench_macs_per_cycle,160
-merino_mac_eco_mac_trial,cell_area_um2,583.856
+merino_mac_eco_mac_trial,cell_area_um2,557.787
 merino_mac_eco_mac_trial,core_area_um2,51037.9
 merino_mac_eco_mac_trial,die_area_um2,51037.9
-merino_mac_eco_mac_trial,excepted_endpoints,64
+merino_mac_eco_mac_trial,excepted_endpoints,68
 merino_mac_eco_mac_trial,exceptions,10
-merino_mac_eco_mac_trial,hold_slack_ns,0.006264
+merino_mac_eco_mac_trial,hold_slack_ns,0.011898
 merino_mac_eco_mac_trial,max_delays_ns,0.9375
 merino_mac_eco_mac_trial,period_ns,0.9375
-merino_mac_eco_mac_trial,power_mw,75.2985
-merino_mac_eco_mac_trial,setup_slack_ns,0.046669
-merino_mac_eco_mac_trial,synth_cells,1952
-merino_mac_eco_mac_trial,timed_endpoints,7826
-merino_mac_eco_mac_trial,wire_length_um,20566.9
+merino_mac_eco_mac_trial,power_mw,73.8325
+merino_mac_eco_mac_trial,setup_slack_ns,0.017517
+merino_mac_eco_mac_trial,synth_cells,1995
+merino_mac_eco_mac_trial,timed_endpoints,7834
+merino_mac_eco_mac_trial,wire_length_um,20475.8
 merino_mac_g1067,bench_cycles,3487
 merino_mac_g1067,bench_macs_per_cycle,160
 merino_mac_g1067,cell_area_um2,557.787
@@ -75,18 +75,18 @@ merino_slice,timed_endpoints,9072
 merino_slice,wire_length_um,52891.2
 merino_slice_eco_slice_trial,bench_cycles,3487
 merino_slice_eco_slice_trial,bench_macs_per_cycle,160
-merino_slice_eco_slice_trial,cell_area_um2,1895.57
+merino_slice_eco_slice_trial,cell_area_um2,1886.17
 merino_slice_eco_slice_trial,core_area_um2,2998.11
 merino_slice_eco_slice_trial,die_area_um2,2998.11
 merino_slice_eco_slice_trial,excepted_endpoints,0
 merino_slice_eco_slice_trial,exceptions,2
-merino_slice_eco_slice_trial,hold_slack_ns,0.011958
+merino_slice_eco_slice_trial,hold_slack_ns,0.011934
 merino_slice_eco_slice_trial,period_ns,0.9375
-merino_slice_eco_slice_trial,power_mw,4.53977
-merino_slice_eco_slice_trial,setup_slack_ns,0.023546
+merino_slice_eco_slice_trial,power_mw,4.45654
+merino_slice_eco_slice_trial,setup_slack_ns,0.025212
 merino_slice_eco_slice_trial,synth_cells,10862
 merino_slice_eco_slice_trial,timed_endpoints,9072
-merino_slice_eco_slice_trial,wire_length_um,52731.8
+merino_slice_eco_slice_trial,wire_length_um,52921.6
 merino_slice_g1067,bench_cycles,3487
 merino_slice_g1067,bench_macs_per_cycle,160
 merino_slice_g1067,cell_area_um2,1886.17

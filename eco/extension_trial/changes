@@ -7,10 +7,11 @@
 # and SS is 564.2 to 567.7 ps at the four D pins.
 #
 # The D net of u_preload.wr_hop[2] (_01712_) also reaches u_preload.slice[2]
-# with 49.2 ps, short of the 80 ps that a trial net needs. Every D net beside
-# spare_strip31 that is wired on M4 reaches its register over an M4 jumper
-# that serves that register alone, and the router took that jumper off, so
-# no trial stays at that island.
+# with 49.2 ps, short of the 80 ps that a trial net needs. The eight D nets
+# tried beside spare_strip31, _01712_ among them, each reach their register
+# over an M4 jumper that serves it alone. The router took part of that
+# jumper off in every one, which the stage refuses, so the trial moved to
+# ctl0.
 
 net eco_trial_inverted
 net eco_trial_restored
