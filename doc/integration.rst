@@ -303,18 +303,27 @@ Both resets are asynchronous at the pin. Each reaches only the first
 register of a two-register synchronizer in its own domain, and every
 register behind it is reset synchronously, so a reset takes effect two
 rising edges after its clock first samples it and only while that clock
-runs. Either reset may be asserted and released at any time. The models
-give ``rst_n`` and ``apb_presetn`` no timing arc and mark both pins with
-the attribute ``async_reset``, which the Liberty file defines, and ``make
-check-models`` fails if a clocked arc on either pin returns.
+runs. Either reset may be asserted at any time, and released at any time
+within the rule for ``rst_n`` in the Interface chapter's Resets section.
+The models give ``rst_n`` and ``apb_presetn`` no timing arc and mark both
+pins with the attribute ``async_reset``, which the Liberty file defines,
+and ``make check-models`` fails if a clocked arc on either pin returns.
 
 The slices leave a core reset only once the control handshake has copied
 ``CTRL`` into the core, so they stay in reset while the APB domain is in
-reset or ``apb_pclk`` is stopped. An APB reset needs ``apb_pclk`` alone,
-but the core's copy of ``CTRL`` returns to its reset value only while
-``clk`` runs. At power-up every output is known about 72 ``clk`` edges
-after ``rst_n`` is first sampled low, once the core reset has travelled
-down the column and back, and the lengths above cover that.
+reset. Where ``apb_pclk`` is stopped when ``rst_n`` is released, the
+slices can leave the reset with the last ``CTRL`` value that the
+handshake carried, or with an undefined one before the first APB reset.
+An APB reset needs ``apb_pclk`` alone, but the core's copy of ``CTRL``
+returns to its reset value only while ``clk`` runs.
+
+At power-up ``casc_out_valid``, ``res_valid`` and ``pl_ready`` are known
+within about 72 ``clk`` edges after ``rst_n`` is first sampled low, once the
+core reset has travelled down the column and back, and the APB response
+is known by the end of the APB reset. The lengths above cover both.
+``casc_out_first``, ``casc_out_tag``, ``casc_out_data``, ``res_tag`` and
+``res_data`` have no reset and stay unknown until the first sum and the
+first result leave the block.
 
 Power
 -----

@@ -147,7 +147,9 @@ width ``w`` a slice.
      - chains 4k to 4k+3 in slice k, chain 64 on ``clk`` and 65 on
        ``apb_pclk`` in the control region
 
-``scan_en`` is held low in functional operation.
+``scan_en`` is held low in functional operation. ``casc_out_first``,
+``casc_out_tag``, ``casc_out_data``, ``res_tag`` and ``res_data`` are free
+while their valid is low.
 
 Operands
 --------
@@ -199,8 +201,9 @@ Preload
 
 The preload port takes one beat of two elements in every cycle in which
 ``pl_valid`` and ``pl_ready`` are both high. ``pl_ready`` is high whenever
-the core domain is out of reset. A load of one bank is 80 x D beats, in
-this order:
+the core domain is out of reset, also while the slices still wait for the
+control handshake after a core reset. A load of one bank is 80 x D beats,
+in this order:
 
 * beat ``b`` goes to slice ``b / (5D)``, so slice 0 is loaded first,
 * within the slice, beat ``j = b mod 5D`` writes vector ``j / 5``,
@@ -347,9 +350,11 @@ Unlisted bits read 0.
 ``CTRL`` is held in the APB domain. A handshake that runs without pause
 copies it into the core domain. The core's copy takes a written value no
 later than five ``apb_pclk`` periods plus five ``clk`` periods after the
-write completes. Where the copy changes at edge c, slice ``k`` applies
-its ``ENABLE`` and ``FORMAT`` to the operands sampled at edge c + 19 + 3k
-and later, so every wavefront is computed wholly with one value of each.
+write completes. Where writes follow each other within that bound, the
+copy can skip all but the last. Where the copy changes at edge c, slice
+``k`` applies its ``ENABLE`` and ``FORMAT`` to the operands sampled at edge
+c + 19 + 3k and later, so every wavefront is computed wholly with one
+value of each.
 ``CASC_EN`` applies to the cascade input sampled at edge c + 26 and
 later, which is the cascade input of the first wavefront whose slice 0
 operands are sampled at c + 19. Every wavefront is therefore added to its
@@ -360,13 +365,22 @@ its cascade input on with +0 added by every slice. A block that clears
 both bits in one write drops every wavefront from c + 19 on and emits no
 sum that lacks the blocks below it.
 
-The error flags are sticky in the core domain and read through
-synchronizers, so an event is seen by a read that starts three
-``apb_pclk`` edges after it or later. Writing 1 to a flag clears it
-through the same handshake, and a read that starts ten ``apb_pclk``
-periods after the write sees it clear. Where an error and its clear meet
-in the same cycle, the flag stays set. ``STATUS`` is read through
-synchronizers too.
+``STATUS`` and ``ERROR`` are read through synchronizers of two registers
+in the ``apb_pclk`` domain. A read starts at the last edge ahead of its
+completion, which is the edge that samples its setup phase where the read
+has no wait states, and returns both registers as the synchronizers'
+first registers sampled them two edges earlier.
+
+The error flags are sticky in the core domain. ``LOAD_RESTART`` and
+``LOAD_BANK`` are set at the edge that takes the beat, and
+``ACC_COLLISION`` at edge n + 56 of the dropped sum's wavefront (n as in
+Operands). An event is seen by a read that starts three ``apb_pclk``
+edges after it or later. Writing 1 to a flag clears it through the same
+handshake. Where ``clk`` runs more than five times as fast as
+``apb_pclk``, as at both speed grades, a read that starts ten ``apb_pclk``
+periods after the write sees it clear. A clear also removes an event that
+comes after the write and before the clear reaches the core. Where an
+event and its clear meet in the same cycle, the flag stays set.
 
 ENABLED and REV
 ~~~~~~~~~~~~~~~
@@ -380,11 +394,10 @@ same in every release.
 
 ``ENABLED`` shows the core domain's copy of ``CTRL.ENABLE``, the value
 that the slices act on, through a synchronizer of two registers in the
-``apb_pclk`` domain. A read starts at the edge that samples its setup
-phase, and returns the copy as the synchronizer's first register sampled
-it two edges earlier. A change of the copy is therefore seen by every read
-that starts at the third ``apb_pclk`` edge after the change or later, that
-is, more than two ``apb_pclk`` periods after it. A read that starts
+``apb_pclk`` domain, and is read as ``STATUS`` is. A change of the copy is
+therefore seen by every read that starts at the third ``apb_pclk`` edge
+after the change or later, that is, more than two ``apb_pclk`` periods
+after it. A read that starts
 earlier returns the value from before the change, so ``ENABLED`` is never
 seen before the core's copy changes. Where the copy changes at edge c,
 slice ``k`` applies it to the operands sampled from edge c + 19 + 3k on,
@@ -433,23 +446,27 @@ Resets
 Both resets are active low and asynchronous at the pin, and are
 synchronized by two registers in their own domain. ``rst_n`` must stay low
 for at least 128 ``clk`` cycles, and ``apb_presetn`` for at least 4
-``apb_pclk`` cycles, both with their clocks running.
+``apb_pclk`` cycles, both with their clocks running. ``rst_n`` must be
+released with ``apb_pclk`` running, after the first APB reset since
+power-up.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears the accumulator entries to +0, the error flags, the
-load count and the core's copy of ``CTRL``, and drops every wavefront that
-has not yet left slice 0's pipeline when it arrives. The reset travels down
-the column and back up with the operand skew, so every wavefront is either
-computed whole or dropped whole. While the top slice is in reset,
-``casc_out_valid`` and ``res_valid`` are low. The APB registers keep their
-values, and the handshake restores the core's copy from them. The handshake
-stands still while the core is in reset, so the copy that the core takes
-at edge 2 below is the value held when the reset began. A ``CTRL`` write
-made during the core reset reaches the copy within five ``apb_pclk`` and
-five ``clk`` periods after edge 2, and applies to whole wavefronts from
-then on, as any other write does.
+load count and the core's copy of ``CTRL``. Let edge r be the first rising
+edge of ``clk`` that samples ``rst_n`` low. The reset drops every wavefront
+whose slice 0 operands are sampled at edge r + 11 or later. Every earlier
+wavefront is computed whole and gives its sum on ``casc_out_*`` and its
+result on ``res_*``.
+
+The APB registers keep their values, and the handshake restores the
+core's copy from them. The copy that the core takes at edge 2 below holds
+every ``CTRL`` write that completed more than one ``apb_pclk`` period plus
+two ``clk`` periods before edge r. A later ``CTRL`` write or flag clear,
+made as the reset begins or during it, takes effect at edge 2 or within
+five ``apb_pclk`` and five ``clk`` periods after it, and a write applies
+to whole wavefronts from then on, as any other write does.
 
 A slice in reset clears all its valid bits and takes neither operands nor
 its cascade input. The block entry takes the cascade input again seven
@@ -478,8 +495,10 @@ APB reset (``apb_presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An APB reset sets ``CTRL`` to its reset value, which the handshake then
-copies to the core: the block stops taking operands and uses E4M3. The core
-domain keeps running, and its error flags and accumulator are unchanged.
+copies to the core: the block stops taking operands and uses E4M3. It
+cancels a ``CTRL`` write or flag clear that the handshake has not yet
+carried to the core. The core domain keeps running, and its error flags
+and accumulator are unchanged.
 Counting edge 0 as the first rising edge of ``apb_pclk`` that samples
 ``apb_presetn`` high, ``apb_pready`` rises just after edge 2, and the first
 access phase that completes is the one sampled at edge 3. Before that,
