@@ -422,10 +422,12 @@ counted as the section Resets counts them:
    * - a core reset, which clears the copy (reads 0)
      - more than two ``apb_pclk`` periods after the third ``clk`` edge
        that samples ``rst_n`` low
-   * - the end of a core reset, which restores the held value
+   * - the end of a core reset, which restores the copy (Core reset)
      - more than two ``apb_pclk`` periods after edge 2 of the core
-       reset, or for a ``CTRL`` write made during the reset, more than
-       seven ``apb_pclk`` periods plus five ``clk`` periods after edge 2
+       reset, or for a ``CTRL`` write that completed later than one
+       ``apb_pclk`` period plus two ``clk`` periods before edge r and
+       up to edge 2, more than seven ``apb_pclk`` periods plus five
+       ``clk`` periods after edge 2
 
 Where ``clk`` runs more than five times as fast as ``apb_pclk``, as it
 does at both speed grades, the reads that follow a write or an APB reset
@@ -433,12 +435,13 @@ are those that start at the eighth ``apb_pclk`` edge after it or later.
 Reads before that bound can still return the old value.
 
 A core reset clears the copy one ``clk`` cycle after the reset level that
-``CORE_RESET`` shows rises, and the copy takes its held value one cycle
-after that level falls. ``ENABLED`` therefore reads 0 in every read that
-shows ``CORE_RESET`` set, except that the first such read of a reset can
-still return 1 where its synchronizers sampled within that cycle. For the
-same reason, the first read that shows ``CORE_RESET`` clear after the
-reset can still return ``ENABLED`` as 0.
+``CORE_RESET`` shows rises, and the copy takes the value that the
+handshake carries one cycle after that level falls. ``ENABLED`` therefore
+reads 0 in every read that shows ``CORE_RESET`` set, except that the
+first such read of a reset can still return 1 where its synchronizers
+sampled within that cycle. For the same reason, the first read that
+shows ``CORE_RESET`` clear after the reset can still return ``ENABLED``
+as 0.
 
 Resets
 ------
